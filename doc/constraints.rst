@@ -214,6 +214,10 @@ Symbol and record SRAM clock pins         -55          +/- 20     SRAM read: the
                                                                   to output and reaches the
                                                                   window's registers and cpr_slip
 hclk registers, against hclk's own mean   0            +/- 50     AHB-Lite register port
+hclk registers, against the top's         0            +/- 50     shift mode, where both muxes
+clk_dsp registers                                                 pass scan_clk: the handshake
+                                                                  paths and hrdata's output
+                                                                  hold
 ========================================  ===========  =========  ==============================
 
 The SRAM offset takes 55 ps from the write path (window registers into the
@@ -222,6 +226,18 @@ the same to its hold margin. The offset is set in the flow
 (``TOP_SRAM_LEAD``) and written in the header of both top SDC files. A later
 schedule may skew a lane against the top where a leg is short of time, and
 must then move the lane budgets by the same amount.
+
+In func the hclk tree is free against clk_dsp, since the two clocks are
+asynchronous. In shift both clock muxes pass scan_clk, and a short hclk tree
+then launches the handshake registers too early for the clk_dsp registers
+that capture them, and drives hrdata early against the port's hold budget,
+which counts from scan_clk's mean arrival. The top's ECO stage
+(``flow/scripts/top_eco.tcl``) therefore delays the hclk tree at its root,
+behind the clock mux, by a chain of buffers until the hclk registers' mean
+arrival at SS is within 10 ps of the top's clk_dsp registers'. Its hold
+repair then times the hclk and clk_dsp paths without the two hold false
+paths of section 6, which is how shift sees them; the SDC itself keeps
+them.
 
 6 Exceptions
 ============

@@ -13,7 +13,7 @@ TOP_ROUTE_SETTINGS  = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_
                       TOP_ROUTE_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_THREADS
 
 # Eight threads for these targets alone: the placement stages keep theirs
-stitch-top cts-top route-top detail-route-top final-top: TOP_THREADS = 8
+stitch-top cts-top route-top detail-route-top eco-top final-top: TOP_THREADS = 8
 
 # ==============================================================================
 # Settings
@@ -111,16 +111,46 @@ TOP_DETAIL_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_
 detail-route-top: route-top
 	$(call top_backend_stage,5_2_detail_route,top_detail_route.tcl,$(TOP)/5_1_global_route.odb,$(TOP_DETAIL_SETTINGS),5_1_global_route,$(LANE_FINAL_LIBS))
 	@grep -E "Number of violations" $(TOP)/logs/5_2_detail_route.log | tail -n 1
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_2_detail_route.odb STAGE_OUTPUT=$(TOP)/5_3_fill.odb \
-	  $(STAGE) 5_3_fill $(TOP)/5_3_fill.odb $(TOP)/logs/5_3_fill.log \
-	  "$(TOP)/stamps/5_2_detail_route $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
+
+# ECO on the routed top, from its extracted parasitics: the hclk tree's
+# delay, slew, setup and hold (top_eco.tcl)
+TOP_ECO_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
+                   DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_SETUP_PASSES TOP_ROUTE_SETUP_MARGIN \
+                   TOP_ECO_HOLD_MARGIN TOP_ECO_SLEW_MARGIN TOP_HCLK_DELAY_BUFFER \
+                   TOP_HCLK_BALANCE_TOLERANCE TOP_HCLK_DELAY_LIMIT TOP_THREADS
+
+# Margins of the ECO (ps; the slew margin in percent of the limit)
+export TOP_ECO_HOLD_MARGIN         = 10
+export TOP_ECO_SLEW_MARGIN         = 10
+
+# The hclk tree is delayed at its root by a chain of these, until its
+# registers' mean arrival is within the tolerance (ps) of the clk_dsp
+# registers' at SS
+export TOP_HCLK_DELAY_BUFFER       = BUFx2_ASAP7_75t_R
+export TOP_HCLK_BALANCE_TOLERANCE  = 10
+export TOP_HCLK_DELAY_LIMIT        = 40
+
+.PHONY: eco-top
+eco-top: detail-route-top
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_2_detail_route.odb STAGE_OUTPUT=$(TOP)/5_3_extract.spef \
+	  $(STAGE) 5_3_extract $(TOP)/5_3_extract.spef $(TOP)/logs/5_3_extract.log \
+	  "$(TOP)/stamps/5_2_detail_route $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO_SETTINGS))" STAGE_INPUT=$(TOP)/5_2_detail_route.odb \
+	  STAGE_SPEF=$(TOP)/5_3_extract.spef STAGE_OUTPUT=$(TOP)/5_4_eco.odb \
+	  $(STAGE) 5_4_eco $(TOP)/5_4_eco.odb $(TOP)/logs/5_4_eco.log \
+	  "$(TOP)/stamps/5_3_extract $(SCRIPTS)/top_eco.tcl $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
+	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco.tcl
+	@grep -E "FLW-019[1-6]" $(TOP)/logs/5_4_eco.log
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_4_eco.odb STAGE_OUTPUT=$(TOP)/5_5_fill.odb \
+	  $(STAGE) 5_5_fill $(TOP)/5_5_fill.odb $(TOP)/logs/5_5_fill.log \
+	  "$(TOP)/stamps/5_4_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
 
 # The SRAM model has no layout: its cells stay empty in the stream.
 .PHONY: final-top
-final-top: detail-route-top final-lane
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_3_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
+final-top: eco-top final-lane
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_5_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
 	  $(STAGE) 6_final $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
-	  "$(TOP)/stamps/5_3_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
+	  "$(TOP)/stamps/5_5_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
 	@GDS_ALLOW_EMPTY="fakeregfile_128x64" $(SCRIPTS)/stream_gds.sh cpr_top $(TOP)/6_final.def $(TOP)/6_final.gds \
 	  $(LANE_VIEWS)/cpr_lane.lef $(TOP_SRAM_LEF) -- $(LANE)/6_final.gds
 	$(call top_corner_reports,6_final,$(TOP)/6_final.spef)
