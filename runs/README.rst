@@ -50,6 +50,8 @@ Run                    Stage             WNS (ps)  TNS (ps)  Hold      Overflow 
                        (repaired)
 ``top_final``          detailed route,   -15.9     -55.2     -48.4     0         0      4,994.3
                        signoff
+``top_eco``            ECO, detailed     -22.2     -52.2     +0.9      0         0      5,088.0
+                       route, signoff
 =====================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -67,7 +69,11 @@ fails setup at SS (-70.3 ps) and hold at both corners. Their pages give the
 causes and the next steps. ``top_cts_clones`` clones the clock gates, which
 takes the hold buffers to 5.7% and the spread of the top flops from 180 to
 107 ps, and ``top_final`` takes the top through detailed routing, GDS and
-signoff with setup and hold still missed. The detailed-route rows of both
+signoff with setup and hold still missed. ``top_eco`` is the first ECO on the
+routed top: it delays the hclk tree for shift mode and repairs slew, setup
+and hold, which takes shift hold from -362.9 to -0.15 ps at SS; the top's
+first whole signoff run then fails slack, clocks and IR drop, and its FF hold
+is -22.7 ps. The detailed-route rows of both
 levels leave filler out of the area.
 
 ``cpr_lane_placed.png`` shows the placed lane of ``lane_est_index``: scan flops
@@ -76,5 +82,5 @@ pins brown along the die's edges. ``cpr_top_placed.png`` shows the placed
 top of ``top_place``, with the lanes and SRAMs as labelled boxes and the
 units' cells in their own colours. ``cpr_lane_routed.png`` (M2 to M5) and
 ``cpr_top_routed.png`` (M4 to M7, with the power grid) are drawn from the
-streamed GDS of ``lane_final`` and ``top_final`` by
+streamed GDS of ``lane_final`` and ``top_eco`` by
 ``flow/scripts/gds_picture.py``.
