@@ -156,11 +156,18 @@ slack          fail    setup -22.2 ps at SS (5 endpoints); hold -22.7 ps at FF a
                        the output-hold row of hrdata no longer matched (now removed)
 electrical     open    24 pins over the slew limit at SS, worst 0.409 ns against 0.32 ns
 clocks         fail    port skew of the ingress port registers 107.9 ps at SS against
-                       44.4 ps; clock slew 217.7 ps at TT against 60 ps on 40 pins of a
-                       u_window/record_clk leaf net
+                       44.4 ps, 372 of 1,039 over; clock slew 217.7 ps at TT against 60
+                       ps on 40 pins of a u_window/record_clk leaf net
 ir             fail    VSS 19.7%, VDD 3.5% against 2%, in the rows of the channels
                        beside and between the lanes
 =============  ======  ================================================================
+
+The ingress port registers sit behind clones of the ingress stage gate,
+and the clones hang at different depths of the builder's tree: traced in
+the database, ``u_ingress/port_data[16]`` is 10 buffers, the ICG and 2 more
+below the clock mux, and ``u_ingress/port_data[163]`` 18 buffers, the ICG
+and 2 more. The record_clk leaf net that breaks the clock slew limit has 11
+pins over 102 by 33 um, driven by one BUFx16f.
 
 The IR figures come from the rows at y = 11.88, 153.36, 163.08 and 304.56 um,
 from x = 21 to 332 um, the only rows with more than 20 mV of drop on VSS:
