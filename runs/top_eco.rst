@@ -175,6 +175,11 @@ the channels' rows reach the grid's straps only at the channels' ends. The
 routing check, which had found 32 markers in part of its first pass on the
 layout of ``top_final``, found none on this one.
 
+With the pending rows of commit 68ed19a, ``signoff run --only
+slack,clocks,ir,electrical -j 14`` on the same layout gave OPEN for each of
+the four (SIGNOFF PARTIAL, 4,062 s): every miss of the run stands under a
+row. The whole run has not been repeated with these rows.
+
 Not done: a second ECO round from this layout's own extraction; moving the
 ECO's fixes ahead of detailed routing (a delayed hclk root in the tree
 stage, slew repair after the gate cloning), so that a rebuild routes once; a
