@@ -170,8 +170,11 @@ and 2 more. The record_clk leaf net that breaks the clock slew limit has 11
 pins over 102 by 33 um, driven by one BUFx16f.
 
 The IR figures come from the rows at y = 11.88, 153.36, 163.08 and 304.56 um,
-from x = 21 to 332 um, the only rows with more than 20 mV of drop on VSS:
-the channels' rows reach the grid's straps only at the channels' ends. The
+from x = 21 to 332 um, the only rows with more than 20 mV of drop on VSS
+(read from signoff's VSS.voltage.csv). In ``flow/scripts/top_pdn.tcl`` the
+core grid's M5 and M6 straps stop at the lanes' halo, so these channel rows
+would reach straps only at the channels' ends; the straps were not traced in
+the database. The
 routing check, which had found 32 markers in part of its first pass on the
 layout of ``top_final``, found none on this one.
 
