@@ -145,12 +145,63 @@ eco-top: detail-route-top
 	  $(STAGE) 5_5_fill $(TOP)/5_5_fill.odb $(TOP)/logs/5_5_fill.log \
 	  "$(TOP)/stamps/5_4_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
 
+# Second ECO on the routed top (top_eco2.tcl): the rails at the lanes' halo
+# edges, the port registers' clock gates, long leaf nets, slew, setup and
+# hold, from the first ECO's routed database and its extracted wires
+TOP_ECO2_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
+                    DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_SETUP_PASSES TOP_ECO_SLEW_MARGIN \
+                    TOP_SKEW_BUFFER TOP_SKEW_BUFFER_DELAY TOP_PORT_SKEW_TOLERANCE TOP_PORT_SKEW_ROUNDS \
+                    TOP_LEAF_BUFFER TOP_LEAF_CLUSTER_UM TOP_LEAF_SLEW_LIMIT \
+                    TOP_ECO2_SETUP_MARGIN TOP_ECO2_HOLD_MARGIN TOP_THREADS
+
+# Port register groups are moved, one buffer at a time and for at most
+# this many rounds, until their mean arrival is within the tolerance (ps)
+# of all registers' mean at SS; a late group is fed from a tree net at least
+# one buffer's delay (ps) earlier. Sign-off allows 44.4 ps (5% of the
+# period) for each register; a tolerance of 15 ps took 83 buffers and left
+# 1,014 hold endpoints under the margin, mostly scan hops between moved and
+# unmoved groups, against 43 buffers and 187 endpoints at 30 ps.
+export TOP_SKEW_BUFFER          = BUFx4_ASAP7_75t_SL
+export TOP_SKEW_BUFFER_DELAY    = 20
+export TOP_PORT_SKEW_TOLERANCE  = 30
+export TOP_PORT_SKEW_ROUNDS     = 8
+
+# A clock net whose register clock pins see more than this slew (ps) at SS
+# gets a buffer for each cluster of its sinks within a square of this side
+# (um); sign-off's limit is 60 ps at TT, and on these wire-bound nets TT and
+# SS read alike.
+export TOP_LEAF_BUFFER          = BUFx8_ASAP7_75t_SL
+export TOP_LEAF_CLUSTER_UM      = 20
+export TOP_LEAF_SLEW_LIMIT      = 45
+
+# Margins of the second ECO's repair (ps). The routed slack is read from
+# extracted wires, so the hold margin covers only the new nets' estimate.
+export TOP_ECO2_SETUP_MARGIN    = 20
+export TOP_ECO2_HOLD_MARGIN     = 5
+
+eco2-top: TOP_THREADS = 12
+
+.PHONY: eco2-top
+eco2-top: eco-top
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_4_eco.odb STAGE_OUTPUT=$(TOP)/5_6_extract.spef \
+	  $(STAGE) 5_6_extract $(TOP)/5_6_extract.spef $(TOP)/logs/5_6_extract.log \
+	  "$(TOP)/stamps/5_4_eco $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO2_SETTINGS))" STAGE_INPUT=$(TOP)/5_4_eco.odb \
+	  STAGE_SPEF=$(TOP)/5_6_extract.spef STAGE_OUTPUT=$(TOP)/5_7_eco.odb \
+	  $(STAGE) 5_7_eco $(TOP)/5_7_eco.odb $(TOP)/logs/5_7_eco.log \
+	  "$(TOP)/stamps/5_6_extract $(SCRIPTS)/top_eco2.tcl $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
+	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco2.tcl
+	@grep -E "FLW-020[1-9]" $(TOP)/logs/5_7_eco.log
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_7_eco.odb STAGE_OUTPUT=$(TOP)/5_8_fill.odb \
+	  $(STAGE) 5_8_fill $(TOP)/5_8_fill.odb $(TOP)/logs/5_8_fill.log \
+	  "$(TOP)/stamps/5_7_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
+
 # The SRAM model has no layout: its cells stay empty in the stream.
 .PHONY: final-top
-final-top: eco-top final-lane
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_5_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
+final-top: eco2-top final-lane
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_8_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
 	  $(STAGE) 6_final $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
-	  "$(TOP)/stamps/5_5_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
+	  "$(TOP)/stamps/5_8_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
 	@GDS_ALLOW_EMPTY="fakeregfile_128x64" $(SCRIPTS)/stream_gds.sh cpr_top $(TOP)/6_final.def $(TOP)/6_final.gds \
 	  $(LANE_VIEWS)/cpr_lane.lef $(TOP_SRAM_LEF) -- $(LANE)/6_final.gds
 	$(call top_corner_reports,6_final,$(TOP)/6_final.spef)

@@ -38,7 +38,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # Macro grids
 # ==============================================================================
 
-set halo [lrepeat 4 $::env(TOP_MACRO_HALO)]
+# pdngen ends the core's M5 straps at the last rail outside a macro's halo,
+# which leaves the rail on the halo's edge, shared with the next row of
+# cells, without a via. The grids' halo is one row (0.27 um) shorter above
+# and below than the placement's.
+set side [expr { $::env(TOP_MACRO_HALO) - 0.27 }]
+set halo [list $::env(TOP_MACRO_HALO) $side $::env(TOP_MACRO_HALO) $side]
 
 # The lanes bring VDD and VSS up on M5, under the core grid's M6 straps.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells [$lane_master getName] \
