@@ -13,6 +13,13 @@ specification and is bit-exact at every clk_dsp cycle. Its generator
 dm_data and dm_pilot in every cycle where dm_valid is 1. The lanes are
 verified where they stand, inside the top.
 
+A lane inside the top shows its outputs only through valid beats, so a lane
+register that a reset fails to clear stays hidden there. The dsp_reset run
+therefore also drives a lane of its own, outside the top. After a reset that
+falls while beats are in flight, every output of that lane must repeat, edge
+for edge, what it showed after the opening reset, and no beat in flight may
+leave.
+
 2 Vector files
 ==============
 
@@ -83,8 +90,9 @@ gaps                  eq_valid gaps of one and several cycles, a gap after a pil
 dsp_reset             dsp_rst_n alone in mid-traffic for one cycle and for many,
                       with PILOT_SYMBOL not at its default, an eq beat in the first
                       cycle after release and slip repair at the following pilots,
-                      a slip in the beat of the first pilot after a reset, and a
-                      one-cycle reset while an accepted pilot is still being decided
+                      a slip in the beat of the first pilot after a reset, a
+                      one-cycle reset while an accepted pilot is still being
+                      decided, and a lane driven alone through two resets
 relock                every configuration register away from its default, with
                       ACQ_GAIN written last and alone; a lock threshold near the
                       tracking error, so that lock is lost and regained often and

@@ -15,6 +15,15 @@ module cpr_top_tb;
   localparam real FIRST_EDGE   = 2.0;
   localparam real HCLK_PERIOD  = 4.0;
 
+  // Lane reset check, in lane clock edges
+  localparam int LANE_LATENCY     = 26;
+  localparam int LANE_RESET_EDGES = 3;
+  localparam int LANE_BEATS       = 6;
+  localparam int LANE_WINDOW      = 40;
+  localparam int LANE_OUTPUT_BITS = cpr_pkg::LANE_DATA_WIDTH + 1 + cpr_pkg::PD_SUM_WIDTH
+                                    + 2 * cpr_pkg::SUM_BUS_WIDTH + 2 * cpr_pkg::ESTIMATE_WIDTH + 2
+                                    + cpr_pkg::RECORD_WIDTH + 1;
+
   localparam logic [527:0] NO_WORD   = '1;
   localparam logic [79:0]  NO_ACTION = '1;
 
@@ -79,6 +88,60 @@ module cpr_top_tb;
   assign hready = hreadyout;
 
   // ---------------------------------------------------------------------------
+  // Lane driven alone
+  // ---------------------------------------------------------------------------
+  // The lanes inside the top show their outputs only through valid beats, so
+  // the reset check drives a lane of its own, clocked only while it runs.
+  logic                                 lane_running;
+  logic                                 lane_clock;
+  logic                                 lane_rst_n;
+  logic [cpr_pkg::LANE_DATA_WIDTH-1:0]  lane_in_data;
+  logic                                 lane_in_valid;
+  logic [cpr_pkg::LANE_DATA_WIDTH-1:0]  lane_out_data;
+  logic                                 lane_out_valid;
+  logic [cpr_pkg::PD_SUM_WIDTH-1:0]     lane_pd_sum;
+  logic [cpr_pkg::SUM_BUS_WIDTH-1:0]    lane_sum_left;
+  logic [cpr_pkg::SUM_BUS_WIDTH-1:0]    lane_sum_right;
+  logic [cpr_pkg::ESTIMATE_WIDTH-1:0]   lane_est_left;
+  logic [cpr_pkg::ESTIMATE_WIDTH-1:0]   lane_est_right;
+  logic [1:0]                           lane_quad_step;
+  logic [cpr_pkg::RECORD_WIDTH-1:0]     lane_record;
+  logic                                 lane_record_valid;
+  logic [7:0]                           lane_scan_out;
+  logic [LANE_OUTPUT_BITS-1:0]          lane_outputs;
+
+  assign lane_clock   = clk_dsp & lane_running;
+  assign lane_outputs = {lane_out_data, lane_out_valid, lane_pd_sum, lane_sum_left, lane_sum_right,
+                         lane_est_left, lane_est_right, lane_quad_step, lane_record, lane_record_valid};
+
+  cpr_lane u_lane (
+    .clk_dsp       (lane_clock),
+    .rst_n         (lane_rst_n),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (lane_scan_out),
+    .in_data       (lane_in_data),
+    .in_valid      (lane_in_valid),
+    .out_data      (lane_out_data),
+    .out_valid     (lane_out_valid),
+    .nco_base      ('0),
+    .nco_freq      ('0),
+    .pd_sum        (lane_pd_sum),
+    .sum_left_out  (lane_sum_left),
+    .sum_right_out (lane_sum_right),
+    .sum_left_in   ('0),
+    .sum_right_in  ('0),
+    .est_left_out  (lane_est_left),
+    .est_right_out (lane_est_right),
+    .est_left_in   ('0),
+    .est_right_in  ('0),
+    .quad_step     (lane_quad_step),
+    .quad_in       (2'd0),
+    .rec_data      (lane_record),
+    .rec_valid     (lane_record_valid)
+  );
+
+  // ---------------------------------------------------------------------------
   // Run state
   // ---------------------------------------------------------------------------
   string        test;
@@ -108,6 +171,9 @@ module cpr_top_tb;
   bit           write_open;
   logic [31:0]  write_data;
   longint       hreset_until;
+
+  bit           lane_check_started;
+  bit           lane_check_done;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -318,6 +384,93 @@ module cpr_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Lane reset check
+  // ---------------------------------------------------------------------------
+  // Nominal points, varied by beat
+  function automatic logic [cpr_pkg::LANE_DATA_WIDTH-1:0] lane_beat(input int number);
+    logic [7:0]                          coordinate [4] = '{8'd112, 8'd48, -8'sd48, -8'sd112};
+    logic [cpr_pkg::LANE_DATA_WIDTH-1:0] beat;
+
+    for (int s = 0; s < 4; s++)
+      beat[16*s +: 16] = {coordinate[(number + s) % 4], coordinate[(number + 2 * s + 1) % 4]};
+    return beat;
+  endfunction
+
+  // Every lane register is reset by rst_n or its delayed copy, so with the same
+  // idle inputs the lane must repeat, edge for edge, what it showed after the
+  // opening reset. The second reset falls while beats are in flight, and none
+  // of them may leave.
+  task automatic run_lane_check();
+    logic [LANE_OUTPUT_BITS-1:0] opening [LANE_WINDOW];
+    int                          first_group;
+    int                          second_group;
+    int                          second_reset;
+    int                          last_edge;
+    int                          left;
+    bit                          distinct;
+
+    lane_check_started = 1;
+    left               = 0;
+    distinct           = 0;
+
+    // Edge plan
+    first_group  = LANE_RESET_EDGES + LANE_WINDOW;
+    second_group = first_group + LANE_BEATS + LANE_LATENCY + 4;
+    second_reset = second_group + LANE_BEATS + 8;
+    last_edge    = second_reset + LANE_RESET_EDGES + LANE_WINDOW;
+
+    @(negedge clk_dsp);
+    lane_running = 1'b1;
+    for (int e = 0; e < last_edge; e++) begin
+      bit in_reset;
+      bit want_valid;
+
+      // Inputs for edge e
+      in_reset      = e < LANE_RESET_EDGES || (e >= second_reset && e < second_reset + LANE_RESET_EDGES);
+      lane_rst_n    = !in_reset;
+      lane_in_valid = (e >= first_group && e < first_group + LANE_BEATS)
+                      || (e >= second_group && e < second_group + LANE_BEATS);
+      lane_in_data  = lane_in_valid ? lane_beat(e) : '0;
+
+      @(posedge clk_dsp);
+      @(negedge clk_dsp);
+
+      // Outputs after edge e
+      if (e < LANE_RESET_EDGES)
+        continue;
+      if ($isunknown(lane_outputs))
+        mismatch($sformatf("lane check edge %0d output unknown", e));
+
+      want_valid = e - LANE_LATENCY >= first_group && e - LANE_LATENCY < first_group + LANE_BEATS;
+      if (lane_out_valid !== want_valid)
+        mismatch($sformatf("lane check edge %0d out_valid expected %b got %b", e, want_valid, lane_out_valid));
+      if (lane_out_valid) begin
+        left++;
+        distinct |= lane_out_data !== opening[LANE_WINDOW - 1][LANE_OUTPUT_BITS-1 -: cpr_pkg::LANE_DATA_WIDTH];
+      end
+
+      if (e < LANE_RESET_EDGES + LANE_WINDOW) begin
+        opening[e - LANE_RESET_EDGES] = lane_outputs;
+      end else if (e >= second_reset + LANE_RESET_EDGES) begin
+        int n;
+
+        n = e - second_reset - LANE_RESET_EDGES;
+        if (lane_outputs !== opening[n])
+          mismatch($sformatf("lane check edge %0d after the second reset differs from the opening reset: out_data %h, was %h",
+                             n, lane_out_data, opening[n][LANE_OUTPUT_BITS-1 -: cpr_pkg::LANE_DATA_WIDTH]));
+      end
+    end
+    lane_running = 1'b0;
+
+    if (left != LANE_BEATS)
+      mismatch($sformatf("lane check: %0d of %0d beats left the lane", left, LANE_BEATS));
+    if (!distinct)
+      mismatch("lane check: every beat left with the reset value, so a held output would pass");
+    $display("lane check: %0d beats out, %0d edges compared after each reset", left, LANE_WINDOW);
+    lane_check_done = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // AHB-Lite master
   // ---------------------------------------------------------------------------
   function automatic void check_read(input longint h);
@@ -411,6 +564,8 @@ module cpr_top_tb;
       mismatch($sformatf("%0d AHB actions lie beyond the last cycle", actions - next_action));
     if (read_open)
       mismatch("the last read ends after the last cycle");
+    if (lane_check_started && !lane_check_done)
+      mismatch("the lane check did not end before the last cycle");
 
     if (test == "workload") begin
       if (output_beats > 0)
@@ -446,6 +601,11 @@ module cpr_top_tb;
     scan_en      = 1'b0;
     scan_in      = '0;
 
+    lane_running  = 1'b0;
+    lane_rst_n    = 1'b1;
+    lane_in_data  = '0;
+    lane_in_valid = 1'b0;
+
     errors          = 0;
     shown           = 0;
     compared_cycles = 0;
@@ -458,6 +618,9 @@ module cpr_top_tb;
     read_open       = 0;
     write_open      = 0;
     hreset_until    = -1;
+
+    lane_check_started = 0;
+    lane_check_done    = 0;
 
     if (!$value$plusargs("test=%s", test))
       abort("no +test=NAME");
@@ -479,6 +642,10 @@ module cpr_top_tb;
       run_ahb();
       run_watchdog();
     join_none
+    if (test == "dsp_reset")
+      fork
+        run_lane_check();
+      join_none
     run_dsp();
 
     finish_run();
