@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 
 lane_db=${LANE_DB:-build/cpr_lane/6_final.odb}
 top_db=${TOP_DB:-build/cpr_top/6_final.odb}
+lane_spef=${LANE_SPEF_FAST:-${LANE_PARASITICS:-build/signoff/cpr_lane/parasitics}/FF.spef}
+top_spef=${TOP_SPEF_FAST:-${TOP_PARASITICS:-build/signoff/cpr_top/parasitics}/FF.spef}
 bad=${BUILD_DIR:-build/checks}/bad
 mkdir -p "$bad"
 python_run="openroad -python -exit -threads 2"
@@ -43,6 +45,25 @@ $python_run checks/doctor.py wide_channel "$top_db" "$bad/cpr_top_wide_channel.o
 $python_run checks/doctor.py high_wire "$top_db" "$bad/cpr_top_high_wire.odb" > "$bad/doctor_wire.log" 2>&1 \
   || { tail -n 5 "$bad/doctor_wire.log"; echo "FAIL"; exit 1; }
 
+# SPEF copies without the net on out_data[48]
+awk '/^\*D_NET/ { held = ""; dropped = 0; holding = 1 }
+     holding { held = held $0 "\n"
+               if ($1 == "*P" && $2 == "out_data[48]") dropped = 1
+               if ($1 == "*END") { holding = 0; if (!dropped) printf "%s", held }
+               next }
+     { print }' "$lane_spef" > "$bad/cpr_lane_no_port_net.spef" \
+  && ! cmp -s "$lane_spef" "$bad/cpr_lane_no_port_net.spef" \
+  || { echo "no net on port out_data[48] in $lane_spef"; echo "FAIL"; exit 1; }
+awk '/^\*[0-9]+ u_lane_1$/ { lane = $1 }
+     /^\*D_NET/ { held = ""; dropped = 0; holding = 1 }
+     holding { held = held $0 "\n"
+               if ($1 == "*I" && $2 == lane ":out_data[48]") dropped = 1
+               if ($1 == "*END") { holding = 0; if (!dropped) printf "%s", held }
+               next }
+     { print }' "$top_spef" > "$bad/cpr_top_no_lane_net.spef" \
+  && ! cmp -s "$top_spef" "$bad/cpr_top_no_lane_net.spef" \
+  || { echo "no net on u_lane_1's out_data[48] in $top_spef"; echo "FAIL"; exit 1; }
+
 # ==============================================================================
 # Bad inputs
 # ==============================================================================
@@ -63,6 +84,12 @@ expect flat_timing_missing "no parasitics\|no file" \
   env LANE_SPEF_SLOW="$bad/no_such.spef" checks/run_flat_timing.sh
 expect flat_timing_insertion "missed: insertion" \
   env FLAT_MODES=func FLAT_CORNERS=fast INSERTION_LIMIT_PS=100 BUILD_DIR="$bad" checks/run_flat_timing.sh
+expect flat_timing_lane_port "has no net on port out_data\[48\]" \
+  env LANE_SPEF_FAST="$bad/cpr_lane_no_port_net.spef" FLAT_MODES=func FLAT_CORNERS=fast BUILD_DIR="$bad" \
+  checks/run_flat_timing.sh
+expect flat_timing_unjoined "without parasitics .* u_lane_1/output437/Y" \
+  env TOP_SPEF_FAST="$bad/cpr_top_no_lane_net.spef" FLAT_MODES=func FLAT_CORNERS=fast BUILD_DIR="$bad" \
+  checks/run_flat_timing.sh
 
 echo
 echo "$caught bad inputs rejected, $missed accepted"

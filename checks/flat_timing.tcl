@@ -66,13 +66,11 @@ for { set k 0 } { $k < 8 } { incr k } {
 # ==============================================================================
 
 # A SPEF of a flat layout whose names hold slashes declares another divider;
-# the names are read with it and everything else with the slash. A lane port
-# that the top leaves open has no net to join (warning 1655), which costs
-# nothing; any other warning means names that did not match.
-set open_ports 0
-
+# the names are read with it and everything else with the slash. Any warning
+# means names that did not match, except warning 1655 on a lane port that the
+# top leaves open. That one comes only from a lane SPEF that still holds its
+# port nets, in a run without the top's parasitics, and costs nothing.
 proc read_parasitics { spef args } {
-  global open_ports
   if { ![regexp -line {^\*DIVIDER\s+(\S)} [read [set channel [open $spef]] 4096] -> divider] } {
     close $channel
     fail "$spef has no DIVIDER line in its header"
@@ -86,19 +84,30 @@ proc read_parasitics { spef args } {
   if { $failed } {
     fail "reading $spef: $message"
   }
-  incr open_ports [llength [regexp -all -inline -line {^Warning 1655:.*} $log]]
   set others [regexp -all -inline -line {^Warning (?!1655:).*} $log]
   if { [llength $others] > 0 } {
     fail "reading $spef $args: [llength $others] warnings, the first: [lindex $others 0]"
   }
 }
 
+# The top's SPEF comes with every lane port net joined to the top net on its
+# pin, and the lane's without its port nets. sta keeps one network for a flat
+# net and a read at the top level replaces it whole, so a lane segment read
+# with -path would be lost at the second read below.
 if { $::env(FLAT_TOP_SPEF) ne "none" } {
   read_parasitics $::env(FLAT_TOP_SPEF)
 }
 if { $::env(FLAT_LANE_SPEF) ne "none" } {
   foreach lane $lane_names {
     read_parasitics $::env(FLAT_LANE_SPEF) -path $lane
+  }
+}
+
+# Lane ports that the top leaves open
+set open_ports 0
+foreach pin [get_pins u_lane_*/*] {
+  if { [$pin net] eq "NULL" } {
+    incr open_ports
   }
 }
 
@@ -130,6 +139,51 @@ sta::set_gated_clk_checks_enabled 1
 # top's parasitics are read again.
 if { $::env(FLAT_TOP_SPEF) ne "none" } {
   read_parasitics $::env(FLAT_TOP_SPEF)
+}
+
+# Every driver must reach all its loads through its net's parasitics. A net
+# across a lane boundary that lost one level's segment leaves its driver
+# without a network or with loads beyond its reach. Drivers of no load, such
+# as the clock load cells and unused SRAM outputs, have no net to annotate.
+if { $::env(FLAT_TOP_SPEF) ne "none" && $::env(FLAT_LANE_SPEF) ne "none" } {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set part ""
+  set missing {}
+  set partial {}
+  foreach line [split $annotation \n] {
+    if { [regexp {^Found \d+ (partially )?unannotated drivers} $line -> part] } {
+      continue
+    }
+    if { ![regexp {^ (\S+)$} $line -> pin_name] } {
+      continue
+    }
+    if { $part ne "" } {
+      lappend partial $pin_name
+      continue
+    }
+    set pin [sta::find_pin $pin_name]
+    if { $pin eq "NULL" } {
+      lappend missing $pin_name
+      continue
+    }
+    set net [$pin net]
+    if { $net eq "NULL" && [$pin is_top_level_port] } {
+      set net [[$pin term] net]
+    }
+    if { $net ne "NULL" && [llength [sta::net_load_pins $net]] > 0 } {
+      lappend missing $pin_name
+    }
+  }
+  if { [llength $missing] + [llength $partial] > 0 } {
+    set file [open $reports/$name.annotation.rpt w]
+    puts $file $annotation
+    close $file
+    fail "[llength $missing] drivers of loads without parasitics and [llength $partial] that reach\
+      only part of their loads, the first [lindex [concat $missing $partial] 0];\
+      see $reports/$name.annotation.rpt"
+  }
 }
 
 # ==============================================================================

@@ -107,6 +107,18 @@ escape_spef() {
   spef=$copy
 }
 
+# Each lane port net is joined to the top net on its pin in a copy of the
+# top's SPEF, escaped as above, and the lane's copy keeps only its other nets.
+# Both are made again on every run, as the inputs may come from any folder.
+join_parasitics() {
+  local top=$1 lane=$2 kit_corner=$3
+  local log=$build/spef/join_$kit_corner.log
+  mkdir -p "$build/spef"
+  python3 checks/join_spef.py "$top" "$lane" "$build/spef/top_$kit_corner.spef" "$build/spef/lane_$kit_corner.spef" \
+    > "$log" 2>&1 || fail "joining $top and $lane failed: $(tail -n 1 "$log")"
+  tail -n 1 "$log"
+}
+
 # ==============================================================================
 # Sessions
 # ==============================================================================
@@ -114,6 +126,7 @@ escape_spef() {
 echo "lane netlist  $lane_netlist"
 echo "top netlist   $top_netlist"
 development=()
+joined_corners=""
 for mode in $modes; do
   sdc=${FLAT_SDC_DIR:-constraints}/cpr_top.$mode.sdc
   [ -f "$sdc" ] || fail "no constraints $sdc"
@@ -127,11 +140,21 @@ for mode in $modes; do
     spef_of "$lane_parasitics" LANE_SPEF_${corner^^} $kit_corner
     lane_spef=$spef
     spef_of "$top_parasitics" TOP_SPEF_${corner^^} $kit_corner
-    [ "$spef" = none ] || escape_spef "$spef" "$build/spef/top_$kit_corner.spef"
     top_spef=$spef
     [ "$lane_spef" = none ] && development+=("$mode $corner: no lane parasitics")
     [ "$top_spef" = none ] && development+=("$mode $corner: no top parasitics")
     echo "$mode $corner: $sdc, lane $lane_spef, top $top_spef"
+    if [ "$top_spef" != none ] && [ "$lane_spef" != none ]; then
+      if [[ " $joined_corners " != *" $kit_corner "* ]]; then
+        join_parasitics "$top_spef" "$lane_spef" $kit_corner
+        joined_corners+=" $kit_corner"
+      fi
+      top_spef=$build/spef/top_$kit_corner.spef
+      lane_spef=$build/spef/lane_$kit_corner.spef
+    elif [ "$top_spef" != none ]; then
+      escape_spef "$top_spef" "$build/spef/top_$kit_corner.spef"
+      top_spef=$spef
+    fi
 
     log=$build/${mode}_$corner.log
     rm -f "$build/${mode}_$corner.summary"
