@@ -91,6 +91,14 @@ expect flat_timing_unjoined "without parasitics .* u_lane_1/output437/Y" \
   env TOP_SPEF_FAST="$bad/cpr_top_no_lane_net.spef" FLAT_MODES=func FLAT_CORNERS=fast BUILD_DIR="$bad" \
   checks/run_flat_timing.sh
 
+mkdir -p "$bad/ir"
+for net in VDD VSS; do
+  printf 'Instance,Terminal,Layer,X location,Y location,Voltage\nu_lane_0,%s,M1,1.0,1.0,0.7\nx,%s,M1,near,1.0,0.7\n' \
+    $net $net > "$bad/ir/$net.voltage.csv"
+done
+expect ir_top_cells_unparsed "unparsed" \
+  python3 checks/ir_top_cells.py --ir "$bad/ir"
+
 echo
 echo "$caught bad inputs rejected, $missed accepted"
 if [ $missed -gt 0 ]; then

@@ -10,7 +10,7 @@ export TOP_DB=${TOP_DB:-build/cpr_top/6_final.odb}
 logs=${BUILD_DIR:-build/checks}/run_all
 mkdir -p "$logs"
 
-checks=(flat_timing hold_buffers slvt_share outline loop_latency)
+checks=(flat_timing hold_buffers slvt_share outline loop_latency ir_top_cells)
 if [ $# -gt 0 ]; then
   checks=("$@")
 fi
@@ -22,6 +22,7 @@ run_check() {
     slvt_share)   openroad -python -exit -threads 2 checks/slvt_share.py --lane "$LANE_DB" --top "$TOP_DB" ;;
     outline)      openroad -python -exit -threads 2 checks/outline.py "$TOP_DB" ;;
     loop_latency) checks/loop_latency.sh ;;
+    ir_top_cells) python3 checks/ir_top_cells.py ;;
     *)            echo "no check named $1"; return 2 ;;
   esac
 }
