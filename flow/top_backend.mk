@@ -196,12 +196,43 @@ eco2-top: eco-top
 	  $(STAGE) 5_8_fill $(TOP)/5_8_fill.odb $(TOP)/logs/5_8_fill.log \
 	  "$(TOP)/stamps/5_7_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
 
+# Third ECO (top_eco3.tcl): the launching register of the ingress gate
+# enables clocked from an earlier tree net, then slew, setup and hold
+TOP_ECO3_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
+                    DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_SETUP_PASSES TOP_ECO_SLEW_MARGIN \
+                    TOP_ECO3_LAUNCH_MARGIN TOP_ECO3_SETUP_MARGIN TOP_ECO3_HOLD_MARGIN TOP_THREADS
+
+# Margins of the third ECO (ps). A launching register is moved until its gate
+# enable has the launch margin, since the new clock pin's wire is not in the
+# extracted parasitics; the second ECO's estimate of its new nets missed
+# setup by 39 ps and hold by 10 ps once routed.
+export TOP_ECO3_LAUNCH_MARGIN   = 50
+export TOP_ECO3_SETUP_MARGIN    = 25
+export TOP_ECO3_HOLD_MARGIN     = 8
+
+eco3-top: TOP_THREADS = 14
+
+.PHONY: eco3-top
+eco3-top: eco2-top
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_7_eco.odb STAGE_OUTPUT=$(TOP)/5_9_extract.spef \
+	  $(STAGE) 5_9_extract $(TOP)/5_9_extract.spef $(TOP)/logs/5_9_extract.log \
+	  "$(TOP)/stamps/5_7_eco $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO3_SETTINGS))" STAGE_INPUT=$(TOP)/5_7_eco.odb \
+	  STAGE_SPEF=$(TOP)/5_9_extract.spef STAGE_OUTPUT=$(TOP)/5_10_eco.odb \
+	  $(STAGE) 5_10_eco $(TOP)/5_10_eco.odb $(TOP)/logs/5_10_eco.log \
+	  "$(TOP)/stamps/5_9_extract $(SCRIPTS)/top_eco3.tcl $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
+	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco3.tcl
+	@grep -E "FLW-021[1-9]" $(TOP)/logs/5_10_eco.log
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_10_eco.odb STAGE_OUTPUT=$(TOP)/5_11_fill.odb \
+	  $(STAGE) 5_11_fill $(TOP)/5_11_fill.odb $(TOP)/logs/5_11_fill.log \
+	  "$(TOP)/stamps/5_10_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
+
 # The SRAM model has no layout: its cells stay empty in the stream.
 .PHONY: final-top
-final-top: eco2-top final-lane
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_8_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
+final-top: eco3-top final-lane
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_11_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
 	  $(STAGE) 6_final $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
-	  "$(TOP)/stamps/5_8_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
+	  "$(TOP)/stamps/5_11_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
 	@GDS_ALLOW_EMPTY="fakeregfile_128x64" $(SCRIPTS)/stream_gds.sh cpr_top $(TOP)/6_final.def $(TOP)/6_final.gds \
 	  $(LANE_VIEWS)/cpr_lane.lef $(TOP_SRAM_LEF) -- $(LANE)/6_final.gds
 	$(call top_corner_reports,6_final,$(TOP)/6_final.spef)
