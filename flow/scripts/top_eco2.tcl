@@ -558,11 +558,24 @@ foreach leaf $leaf_nets {
   }
   foreach item $clusters {
     lassign $item cx0 cy0 cx1 cy1 pins
-    set names [lmap pin $pins { set _ "[[$pin getInst] getName]/CLK" }]
+    # Pins are looked up one at a time: a list of names with escaped brackets
+    # matches nothing in get_pins, and insert_buffer then only warns
+    # (RSZ-3015).
+    set loads {}
+    foreach pin $pins {
+      set load [get_pins -quiet "[[$pin getInst] getName]/CLK"]
+      if { [llength $load] != 1 } {
+        utl::error FLW 214 "no timing pin for [[$pin getInst] getName]/CLK"
+      }
+      lappend loads {*}$load
+    }
     set x [expr { ($cx0 + $cx1) / 2.0 / $dbu }]
     set y [expr { ($cy0 + $cy1) / 2.0 / $dbu }]
-    insert_buffer -buffer_cell $::env(TOP_LEAF_BUFFER) -load_pins [get_pins $names] \
+    insert_buffer -buffer_cell $::env(TOP_LEAF_BUFFER) -load_pins $loads \
       -location [list $x $y] -buffer_name eco2_leaf_$split_buffers -net_name eco2_leaf_${split_buffers}_net
+    if { [[lindex $pins 0] getNet] eq $net } {
+      utl::error FLW 215 "no buffer inserted on [$net getName]"
+    }
     incr split_buffers
   }
   utl::info FLW 207 [format "%s: clock-pin slew %.1f ps at SS, %d sinks in %d clusters" \
