@@ -52,6 +52,11 @@ Run                    Stage             WNS (ps)  TNS (ps)  Hold      Overflow 
                        signoff
 ``top_eco``            ECO, detailed     -22.2     -52.2     +0.9      0         0      5,088.0
                        route, signoff
+``top_eco2``           second ECO,       -19.7     -36.2     +9.6      0         0      5,110.7
+                       detailed route
+``top_eco2``           third ECO,        +16.2     0.0       +17.3     0         0      5,123.1
+                       detailed route,
+                       signoff
 =====================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -73,7 +78,12 @@ signoff with setup and hold still missed. ``top_eco`` is the first ECO on the
 routed top: it delays the hclk tree for shift mode and repairs slew, setup
 and hold, which takes shift hold from -362.9 to -0.15 ps at SS; the top's
 first whole signoff run then fails slack, clocks and IR drop, and its FF hold
-is -22.7 ps. The detailed-route rows of both
+is -22.7 ps. ``top_eco2`` holds the second and third ECO rounds: the
+rails on the lanes' halo edges joined to the grid, the port register groups'
+clock gates moved towards the mean arrival, and the ingress gates'
+launching register clocked earlier. Its signoff run passes every timing
+item (hold at FF by 0.025 ps) and leaves slew, clock slew, one port
+register's skew and the lane nodes' IR drop open. The detailed-route rows of both
 levels leave filler out of the area.
 
 ``cpr_lane_placed.png`` shows the placed lane of ``lane_est_index``: scan flops
@@ -82,5 +92,5 @@ pins brown along the die's edges. ``cpr_top_placed.png`` shows the placed
 top of ``top_place``, with the lanes and SRAMs as labelled boxes and the
 units' cells in their own colours. ``cpr_lane_routed.png`` (M2 to M5) and
 ``cpr_top_routed.png`` (M4 to M7, with the power grid) are drawn from the
-streamed GDS of ``lane_final`` and ``top_eco`` by
+streamed GDS of ``lane_final`` and ``top_eco2`` by
 ``flow/scripts/gds_picture.py``.
