@@ -179,6 +179,8 @@ Scan shift, final netlists               72 top chains pass in 967 scan_clk
                                          broken fails
 Four-state, final netlists               no unknown control output in 300
                                          clk_dsp and 67 hclk cycles
+Bad inputs (``checks/bad_inputs.sh``,    11 rejected, 0 accepted: pass
+commit 960d289)
 =======================================  ====================================
 
 Flat timing
