@@ -146,12 +146,11 @@ eco-top: detail-route-top
 	  "$(TOP)/stamps/5_4_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
 
 # Second ECO on the routed top (top_eco2.tcl): the rails at the lanes' halo
-# edges, the port registers' clock gates, long leaf nets, slew, setup and
-# hold, from the first ECO's routed database and its extracted wires
+# edges, the port registers' clock gates, slew, setup and hold, from the
+# first ECO's routed database and its extracted wires
 TOP_ECO2_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
                     DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_SETUP_PASSES TOP_ECO_SLEW_MARGIN \
                     TOP_SKEW_BUFFER TOP_SKEW_BUFFER_DELAY TOP_PORT_SKEW_TOLERANCE TOP_PORT_SKEW_ROUNDS \
-                    TOP_LEAF_BUFFER TOP_LEAF_CLUSTER_UM TOP_LEAF_SLEW_LIMIT \
                     TOP_ECO2_SETUP_MARGIN TOP_ECO2_HOLD_MARGIN TOP_THREADS
 
 # Port register groups are moved, one buffer at a time and for at most
@@ -166,13 +165,15 @@ export TOP_SKEW_BUFFER_DELAY    = 20
 export TOP_PORT_SKEW_TOLERANCE  = 30
 export TOP_PORT_SKEW_ROUNDS     = 8
 
-# A clock net whose register clock pins see more than this slew (ps) at SS
-# gets a buffer for each cluster of its sinks within a square of this side
-# (um); sign-off's limit is 60 ps at TT, and on these wire-bound nets TT and
-# SS read alike.
-export TOP_LEAF_BUFFER          = BUFx8_ASAP7_75t_SL
+# In the fourth ECO, a clock net whose register clock pins see more than
+# this slew (ps) at SS gets a copy of its driver for each cluster of its
+# sinks within a square of this side (um). Sign-off's limit is 60 ps at TT,
+# and on these wire-bound nets TT and SS read alike. At 45 ps the split took
+# 13 nets and 33 copies, against 8 nets and 21 copies at 55, and each copy
+# moves its far registers' clock up to 60 ps earlier, which costs hold
+# buffers.
 export TOP_LEAF_CLUSTER_UM      = 20
-export TOP_LEAF_SLEW_LIMIT      = 45
+export TOP_LEAF_SLEW_LIMIT      = 55
 
 # Margins of the second ECO's repair (ps). The routed slack is read from
 # extracted wires, so the hold margin covers only the new nets' estimate.
@@ -223,16 +224,60 @@ eco3-top: eco2-top
 	  "$(TOP)/stamps/5_9_extract $(SCRIPTS)/top_eco3.tcl $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
 	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco3.tcl
 	@grep -E "FLW-021[1-9]" $(TOP)/logs/5_10_eco.log
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_10_eco.odb STAGE_OUTPUT=$(TOP)/5_11_fill.odb \
-	  $(STAGE) 5_11_fill $(TOP)/5_11_fill.odb $(TOP)/logs/5_11_fill.log \
-	  "$(TOP)/stamps/5_10_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
+
+# Fourth ECO (top_eco4.tcl): long leaf nets split, early port registers
+# delayed one at a time, the clock-mux select driver sized up, slew and hold
+TOP_ECO4_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
+                    DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_SKEW_BUFFER TOP_SKEW_BUFFER_DELAY \
+                    TOP_LEAF_CLUSTER_UM TOP_LEAF_SLEW_LIMIT TOP_PORT_REGISTER_EARLY \
+                    TOP_SELECT_DRIVE TOP_ECO4_SLEW_MARGIN TOP_ECO4_SETUP_MARGIN TOP_ECO4_HOLD_MARGIN TOP_ECO4_REMOVAL_GUARD TOP_ECO4_LANE_GUARD \
+                    TOP_THREADS
+
+# A clk_dsp port register that arrives more than this (ps) ahead of the mean
+# at SS or FF gets one TOP_SKEW_BUFFER ahead of its clock pin, unless the
+# paths it launches would then lose their setup margin. Sign-off allows
+# 44.4 ps at each corner; the ECO's estimate read the widest register 5 ps
+# nearer the mean than sign-off did (41.2 against 46.2 ps at SS).
+export TOP_PORT_REGISTER_EARLY  = 36
+# Drive strength of the clock-mux select's inverter: at 4 the select pins
+# read 214 ps of slew at SS on the routed wire, against 409 ps with INVx1
+# and the limit of 320 ps.
+export TOP_SELECT_DRIVE         = 8
+# Slew and capacitance margin (%) of the fourth ECO's repair: the third
+# ECO's 10% left six ingress nets up to 13 ps over the limit once routed.
+export TOP_ECO4_SLEW_MARGIN     = 20
+export TOP_ECO4_SETUP_MARGIN    = 10
+export TOP_ECO4_HOLD_MARGIN     = 8
+# Hold slack (ps) beyond the margin that a hold buffer's path must keep
+# without the buffer before the buffer is removed
+export TOP_ECO4_REMOVAL_GUARD   = 6
+# and more on a path into or out of a lane, where flat timing at FF read
+# hold 25 ps tighter than the lane's view (runs/top_eco2.rst)
+export TOP_ECO4_LANE_GUARD      = 30
+
+eco4-top: TOP_THREADS = 14
+
+.PHONY: eco4-top
+eco4-top: eco3-top
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_10_eco.odb STAGE_OUTPUT=$(TOP)/5_12_extract.spef \
+	  $(STAGE) 5_12_extract $(TOP)/5_12_extract.spef $(TOP)/logs/5_12_extract.log \
+	  "$(TOP)/stamps/5_10_eco $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO4_SETTINGS))" STAGE_INPUT=$(TOP)/5_10_eco.odb \
+	  STAGE_SPEF=$(TOP)/5_12_extract.spef STAGE_OUTPUT=$(TOP)/5_13_eco.odb \
+	  $(STAGE) 5_13_eco $(TOP)/5_13_eco.odb $(TOP)/logs/5_13_eco.log \
+	  "$(TOP)/stamps/5_12_extract $(SCRIPTS)/top_eco4.tcl $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
+	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco4.tcl
+	@grep -E "FLW-02(2[1-9]|3[0-9])" $(TOP)/logs/5_13_eco.log
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_13_eco.odb STAGE_OUTPUT=$(TOP)/5_14_fill.odb \
+	  $(STAGE) 5_14_fill $(TOP)/5_14_fill.odb $(TOP)/logs/5_14_fill.log \
+	  "$(TOP)/stamps/5_13_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
 
 # The SRAM model has no layout: its cells stay empty in the stream.
 .PHONY: final-top
-final-top: eco3-top final-lane
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_11_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
+final-top: eco4-top final-lane
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_14_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
 	  $(STAGE) 6_final $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
-	  "$(TOP)/stamps/5_11_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
+	  "$(TOP)/stamps/5_14_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
 	@GDS_ALLOW_EMPTY="fakeregfile_128x64" $(SCRIPTS)/stream_gds.sh cpr_top $(TOP)/6_final.def $(TOP)/6_final.gds \
 	  $(LANE_VIEWS)/cpr_lane.lef $(TOP_SRAM_LEF) -- $(LANE)/6_final.gds
 	$(call top_corner_reports,6_final,$(TOP)/6_final.spef)

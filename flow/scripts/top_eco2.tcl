@@ -16,8 +16,7 @@
 #   2. moves each port register group's clock gate to the registers' mean
 #      arrival, by delay buffers ahead of an early gate and a feed from an
 #      earlier tree net for a late one;
-#   3. splits the leaf nets whose clock-pin slew is high, one buffer for each
-#      cluster of sinks;
+#   3. (the split of long leaf nets, now in the fourth ECO);
 #   4. repairs slew, setup (with delay ahead of a clock gate whose enable
 #      still misses) and hold at SS and FF;
 #   5. legalises the new and resized cells alone, and routes again only the
@@ -495,94 +494,14 @@ for { set round 0 } { $round < $::env(TOP_PORT_SKEW_ROUNDS) } { incr round } {
 report_state "port gates"
 
 # ==============================================================================
-# 3. Long leaf nets split by cluster
+# 3. Long leaf nets
 # ==============================================================================
 
-# A clock net whose sink clock pins see more slew than the limit at SS gets
-# one buffer for each cluster of sinks within a box of the given size,
-# placed at the cluster's centre.
-set split_nets 0
-set split_buffers 0
-set cluster [expr { $::env(TOP_LEAF_CLUSTER_UM) * $dbu }]
-set leaf_nets {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  set sinks {}
-  set worst 0.0
-  foreach pin [$net getITerms] {
-    if { [$pin isOutputSignal] || [[$pin getMTerm] getName] ne "CLK" } {
-      continue
-    }
-    set inst [$pin getInst]
-    if { ![is_register $inst] || [string match ICG* [[$inst getMaster] getName]] } {
-      continue
-    }
-    set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
-    set worst [tcl::mathfunc::max $worst $slew]
-    lappend sinks $pin
-  }
-  if { $worst > $::env(TOP_LEAF_SLEW_LIMIT) && [llength $sinks] > 0 } {
-    lappend leaf_nets [list $net $sinks $worst]
-  }
-}
-foreach leaf $leaf_nets {
-  lassign $leaf net sinks worst
-  set placed {}
-  foreach pin $sinks {
-    lassign [[$pin getInst] getLocation] x y
-    lappend placed [list $x $y $pin]
-  }
-  set placed [lsort -integer -index 0 $placed]
-  set clusters {}
-  foreach item $placed {
-    lassign $item x y pin
-    set home -1
-    for { set i 0 } { $i < [llength $clusters] } { incr i } {
-      lassign [lindex $clusters $i] cx0 cy0 cx1 cy1 pins
-      if { [tcl::mathfunc::max $cx1 $x] - [tcl::mathfunc::min $cx0 $x] <= $cluster &&
-           [tcl::mathfunc::max $cy1 $y] - [tcl::mathfunc::min $cy0 $y] <= $cluster } {
-        set home $i
-        break
-      }
-    }
-    if { $home < 0 } {
-      lappend clusters [list $x $y $x $y [list $pin]]
-    } else {
-      lassign [lindex $clusters $home] cx0 cy0 cx1 cy1 pins
-      lappend pins $pin
-      lset clusters $home [list [tcl::mathfunc::min $cx0 $x] [tcl::mathfunc::min $cy0 $y] \
-                               [tcl::mathfunc::max $cx1 $x] [tcl::mathfunc::max $cy1 $y] $pins]
-    }
-  }
-  foreach item $clusters {
-    lassign $item cx0 cy0 cx1 cy1 pins
-    # Pins are looked up one at a time: a list of names with escaped brackets
-    # matches nothing in get_pins, and insert_buffer then only warns
-    # (RSZ-3015).
-    set loads {}
-    foreach pin $pins {
-      set load [get_pins -quiet "[[$pin getInst] getName]/CLK"]
-      if { [llength $load] != 1 } {
-        utl::error FLW 214 "no timing pin for [[$pin getInst] getName]/CLK"
-      }
-      lappend loads {*}$load
-    }
-    set x [expr { ($cx0 + $cx1) / 2.0 / $dbu }]
-    set y [expr { ($cy0 + $cy1) / 2.0 / $dbu }]
-    insert_buffer -buffer_cell $::env(TOP_LEAF_BUFFER) -load_pins $loads \
-      -location [list $x $y] -buffer_name eco2_leaf_$split_buffers -net_name eco2_leaf_${split_buffers}_net
-    if { [[lindex $pins 0] getNet] eq $net } {
-      utl::error FLW 215 "no buffer inserted on [$net getName]"
-    }
-    incr split_buffers
-  }
-  utl::info FLW 207 [format "%s: clock-pin slew %.1f ps at SS, %d sinks in %d clusters" \
-    [$net getName] $worst [llength $sinks] [llength $clusters]]
-  incr split_nets
-}
-report_state "leaves split"
+# The split of long leaf nets stood here. In the routed run it inserted no
+# buffer: get_pins matched none of the names passed to it as one list, and
+# insert_buffer only warned (RSZ-3015). The split now runs in the fourth ECO
+# (top_eco4.tcl), on the third ECO's routed database.
+
 
 # ==============================================================================
 # 4. Repair
@@ -722,8 +641,6 @@ set summary [open $::env(WORK_DIR)/reports/$name.summary w]
 puts $summary [format "%-22s %d" rails_joined       $joined]
 puts $summary [format "%-22s %d" port_skew_buffers  $skew_buffers]
 puts $summary [format "%-22s %d" gates_refed        $refed]
-puts $summary [format "%-22s %d" leaf_nets_split    $split_nets]
-puts $summary [format "%-22s %d" leaf_buffers       $split_buffers]
 puts $summary [format "%-22s %d" gate_delay_buffers $gate_buffers]
 puts $summary [format "%-22s %d" cells_added        $added]
 puts $summary [format "%-22s %d" cells_resized      $resized]
