@@ -295,6 +295,31 @@ eco5-top: eco4-top
 	  $(STAGE) 5_17_fill $(TOP)/5_17_fill.odb $(TOP)/logs/5_17_fill.log \
 	  "$(TOP)/stamps/5_16_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
 
+# Sixth ECO (top_eco6.tcl): hold in shift mode on the fifth ECO's routed
+# wires. It has not been routed yet, so the final stage still follows the
+# fifth.
+export TOP_SHIFT_SDC     ?= $(abspath constraints/cpr_top.shift.sdc)
+TOP_ECO6_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
+                    DONT_USE CELL_PAD_DETAIL TOP_ECO6_HOLD_MARGIN TOP_THREADS
+export TOP_ECO6_HOLD_MARGIN     = 5
+
+eco6-top: TOP_THREADS = 12
+
+.PHONY: eco6-top
+eco6-top: eco5-top
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_16_eco.odb STAGE_OUTPUT=$(TOP)/5_18_extract.spef \
+	  $(STAGE) 5_18_extract $(TOP)/5_18_extract.spef $(TOP)/logs/5_18_extract.log \
+	  "$(TOP)/stamps/5_16_eco $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO6_SETTINGS))" STAGE_INPUT=$(TOP)/5_16_eco.odb \
+	  STAGE_SPEF=$(TOP)/5_18_extract.spef STAGE_OUTPUT=$(TOP)/5_19_eco.odb \
+	  $(STAGE) 5_19_eco $(TOP)/5_19_eco.odb $(TOP)/logs/5_19_eco.log \
+	  "$(TOP)/stamps/5_18_extract $(SCRIPTS)/top_eco6.tcl $(TOP_SHIFT_SDC) $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
+	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco6.tcl
+	@grep -E "FLW-025[1-4]" $(TOP)/logs/5_19_eco.log
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_19_eco.odb STAGE_OUTPUT=$(TOP)/5_20_fill.odb \
+	  $(STAGE) 5_20_fill $(TOP)/5_20_fill.odb $(TOP)/logs/5_20_fill.log \
+	  "$(TOP)/stamps/5_19_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
+
 # The SRAM model has no layout: its cells stay empty in the stream.
 .PHONY: final-top
 final-top: eco5-top final-lane
