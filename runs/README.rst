@@ -57,6 +57,11 @@ Run                    Stage             WNS (ps)  TNS (ps)  Hold      Overflow 
 ``top_eco2``           third ECO,        +16.2     0.0       +17.3     0         0      5,123.1
                        detailed route,
                        signoff
+``top_eco4``           fourth ECO,       +15.7     0.0       -84.2     0         0      5,132.5
+                       detailed route
+``top_eco4``           fifth ECO,        +15.5     0.0       +6.8      0         0      5,137.4
+                       detailed route,
+                       signoff
 =====================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -83,8 +88,14 @@ rails on the lanes' halo edges joined to the grid, the port register groups'
 clock gates moved towards the mean arrival, and the ingress gates'
 launching register clocked earlier. Its signoff run passes every timing
 item (hold at FF by 0.025 ps) and leaves slew, clock slew, one port
-register's skew and the lane nodes' IR drop open. The detailed-route rows of both
-levels leave filler out of the area.
+register's skew and the lane nodes' IR drop open. ``top_eco4`` holds the
+fourth and fifth rounds: long clock leaf nets split by copies of their
+drivers, five early port registers delayed, hold buffers removed ahead of
+the split leaves' registers, the clock muxes' select driver sized up, and
+then hold repaired on the routed wires. Its signoff run passes clock slew
+and electrical slew, and misses shift hold at FF by 3.0 ps and the port
+skew of four registers. The detailed-route rows of both levels leave filler
+out of the area.
 
 ``cpr_lane_placed.png`` shows the placed lane of ``lane_est_index``: scan flops
 red, clock gates yellow, buffers blue, taps green, other logic grey, and the
@@ -92,5 +103,5 @@ pins brown along the die's edges. ``cpr_top_placed.png`` shows the placed
 top of ``top_place``, with the lanes and SRAMs as labelled boxes and the
 units' cells in their own colours. ``cpr_lane_routed.png`` (M2 to M5) and
 ``cpr_top_routed.png`` (M4 to M7, with the power grid) are drawn from the
-streamed GDS of ``lane_final`` and ``top_eco2`` by
+streamed GDS of ``lane_final`` and ``top_eco4`` by
 ``flow/scripts/gds_picture.py``.
