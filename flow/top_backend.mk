@@ -295,13 +295,35 @@ eco5-top: eco4-top
 	  $(STAGE) 5_17_fill $(TOP)/5_17_fill.odb $(TOP)/logs/5_17_fill.log \
 	  "$(TOP)/stamps/5_16_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
 
-# Sixth ECO (top_eco6.tcl): hold in shift mode on the fifth ECO's routed
-# wires. It has not been routed yet, so the final stage still follows the
-# fifth.
+# Sixth ECO (top_eco6.tcl): clk_dsp port registers moved nearer the mean
+# arrival, and hold in shift mode, on the fifth ECO's routed wires
 export TOP_SHIFT_SDC     ?= $(abspath constraints/cpr_top.shift.sdc)
 TOP_ECO6_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
-                    DONT_USE CELL_PAD_DETAIL TOP_ECO6_HOLD_MARGIN TOP_THREADS
-export TOP_ECO6_HOLD_MARGIN     = 5
+                    DONT_USE CELL_PAD_DETAIL TOP_ECO6_HOLD_MARGIN TOP_ECO6_SETUP_MARGIN TOP_THREADS \
+                    TOP_SHIFT_CLOCK TOP_HCLK_REGISTERS TOP_SKEW_BUFFER TOP_SKEW_BUFFER_DELAY \
+                    TOP_PORT_REGISTER_LIMIT \
+                    SCAN_ENABLE TOP_SHIFT_PORT_BUDGET TOP_FUNC_PORT_BUDGET
+# Hold margin (ps) of the sixth ECO: the session's shift-mode reading of the
+# fifth ECO's result equalled sign-off's (-3.0 ps on the same endpoint), and
+# the top has under 1 um2 of hold-buffer area left within its 8%.
+export TOP_ECO6_HOLD_MARGIN     = 3
+export TOP_ECO6_SETUP_MARGIN    = 10
+# Port budgets (ps) for the sixth ECO's func setup slack, read from shift:
+# the widest -max delay that the shift constraints give a port, and the
+# widest that the func constraints give a clk_dsp port (the dm outputs)
+export TOP_SHIFT_PORT_BUDGET    = 4000
+export TOP_FUNC_PORT_BUDGET     = 445
+# The clock that shift passes through both muxes, and the hclk registers,
+# which sit on the host side of the register block and stay out of the
+# clk_dsp mean
+export TOP_SHIFT_CLOCK          = scan_clk
+export TOP_HCLK_REGISTERS       = u_regs/u_host.*
+# A clk_dsp port register more than this (ps) from the mean at SS or FF is
+# moved: sign-off allows 44.4 ps, and the fifth ECO's signoff run read six
+# registers between 40.1 and 47.9 ps ahead and two 47.0 ps behind. An early
+# one gets a TOP_SKEW_BUFFER ahead of its clock pin; a late one a
+# TOP_SKEW_BUFFER fed from its leaf driver's input.
+export TOP_PORT_REGISTER_LIMIT  = 38
 
 eco6-top: TOP_THREADS = 12
 
@@ -322,10 +344,10 @@ eco6-top: eco5-top
 
 # The SRAM model has no layout: its cells stay empty in the stream.
 .PHONY: final-top
-final-top: eco5-top final-lane
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_17_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
+final-top: eco6-top final-lane
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_20_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
 	  $(STAGE) 6_final $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
-	  "$(TOP)/stamps/5_17_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
+	  "$(TOP)/stamps/5_20_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
 	@GDS_ALLOW_EMPTY="fakeregfile_128x64" $(SCRIPTS)/stream_gds.sh cpr_top $(TOP)/6_final.def $(TOP)/6_final.gds \
 	  $(LANE_VIEWS)/cpr_lane.lef $(TOP_SRAM_LEF) -- $(LANE)/6_final.gds
 	$(call top_corner_reports,6_final,$(TOP)/6_final.spef)

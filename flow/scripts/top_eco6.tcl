@@ -3,9 +3,15 @@
 # -----------------------------------------------------------------------------
 # The fifth ECO's signoff run missed hold in shift mode at FF by 3.0 ps on
 # five crossings of the register port (u_regs/u_host config_hold into
-# u_regs/u_dsp config_copy), paths that func holds false. This stage reads
-# the shift-mode constraints, repairs hold on the extracted wires at a small
-# margin, and routes again only the changed nets.
+# u_regs/u_dsp config_copy), paths that func holds false, and port skew at
+# SS on four clk_dsp port registers: two chain heads fed from scan_in ports
+# (u_ingress beat_data[323], u_window symbol_data[418]) 47.9 and 47.0 ps
+# ahead of the mean, and the two dm output registers (u_egress dm_valid,
+# dm_pilot) 46.9 and 47.0 ps behind it, against 44.4 ps. This stage reads
+# the shift-mode constraints; moves each clk_dsp port register that lies
+# too far from the mean, an early one behind a delay buffer and a late one
+# onto a nearby leaf net that arrives nearer the mean; repairs hold on the
+# extracted wires at a small margin; and routes again only the changed nets.
 
 source [file dirname [info script]]/top_corners.tcl
 source [file dirname [info script]]/top_clock_domains.tcl
@@ -19,6 +25,7 @@ foreach corner { slow fast } {
 }
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set name  5_19_eco
 
 # ==============================================================================
@@ -29,6 +36,13 @@ set name  5_19_eco
 # a timed input. The earlier ECOs read shift-mode hold through the func
 # constraints without the false paths between hclk and clk_dsp, which
 # leaves out the scan_clk port's own wires to the two muxes.
+# The func period of clk_dsp, for the func setup slack of section 1
+set func_sdc [open $::env(TOP_SDC)]
+set func_text [read $func_sdc]
+close $func_sdc
+if { ![regexp -line {^create_clock -name clk_dsp -period ([0-9.]+) } $func_text -> ::dsp_period] } {
+  utl::error FLW 265 "no clk_dsp period in $::env(TOP_SDC)"
+}
 set ::env(TOP_SDC) $::env(TOP_SHIFT_SDC)
 read_top_constraints
 
@@ -80,7 +94,270 @@ report_state "routed"
 global_route -start_incremental
 
 # ==============================================================================
-# 1. Shift-mode hold on the routed wires
+# 1. clk_dsp port registers near the mean arrival
+# ==============================================================================
+
+# Sign-off measures port skew in func, from each clk_dsp port register's
+# arrival to the mean arrival over all clk_dsp registers (macros left out).
+# In shift both muxes pass scan_clk into the same trees, so below the muxes
+# every register's offset from the clk_dsp registers' mean is the same as
+# in func; the hclk registers, all on the host side of the register block,
+# are left out of the mean. ::clock_arrival comes with the SDC (signoff's
+# sdc.tcl): each register's latency midway between early and late.
+proc dsp_arrivals {} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if { ![dict exists $all $::env(TOP_SHIFT_CLOCK)] } {
+    utl::error FLW 255 "no register arrivals of $::env(TOP_SHIFT_CLOCK)"
+  }
+  set found {}
+  dict for {pin corners} [dict get $all $::env(TOP_SHIFT_CLOCK)] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if { [string match $::env(TOP_HCLK_REGISTERS) $name] } {
+      continue
+    }
+    dict set found $name [dict map {corner seconds} $corners { expr { $seconds * 1e12 } }]
+  }
+  return $found
+}
+
+proc mean_of { arrivals corner } {
+  set sum 0.0
+  dict for {inst corners} $arrivals {
+    set sum [expr { $sum + [dict get $corners $corner] }]
+  }
+  return [expr { $sum / [dict size $arrivals] }]
+}
+
+proc is_register { inst } {
+  set master [[$inst getMaster] getName]
+  return [expr { [string match SDFH* $master] || [string match DFF* $master] || [string match ICG* $master] }]
+}
+
+# Port registers as sign-off counts them in func: reached from an input
+# port, or reaching an output port, through cells that are no register.
+# The chains' scan_in and scan_out ports count (their paths are timed in
+# func); the clocks, scan_en and scan_mode, which func holds by case
+# analysis, do not, nor do the registers' scan enable and clock pins.
+proc port_registers { arrivals } {
+  set block [ord::get_db_block]
+  set skipped_ports { clk_dsp hclk scan_clk scan_en scan_mode }
+  set found [dict create]
+  set todo {}
+  foreach port [$block getBTerms] {
+    if { [$port getNet] eq "NULL" || [$port getName] in $skipped_ports } {
+      continue
+    }
+    if { [$port getIoType] eq "INPUT" } {
+      lappend todo [list forward [$port getNet]]
+    } elseif { [$port getIoType] eq "OUTPUT" } {
+      lappend todo [list backward [$port getNet]]
+    }
+  }
+  set seen [dict create]
+  while { [llength $todo] > 0 } {
+    set todo [lassign $todo item]
+    lassign $item way net
+    if { [dict exists $seen "$way [$net getName]"] } {
+      continue
+    }
+    dict set seen "$way [$net getName]" 1
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      if { $way eq "forward" } {
+        if { [$pin isOutputSignal] || [[$pin getMTerm] getName] in { SE CLK } } {
+          continue
+        }
+        if { [is_register $inst] } {
+          if { [dict exists $arrivals [$inst getName]] } {
+            dict set found [$inst getName] 1
+          }
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+            lappend todo [list forward [$out getNet]]
+          }
+        }
+      } else {
+        if { ![$pin isOutputSignal] } {
+          continue
+        }
+        if { [is_register $inst] } {
+          if { [dict exists $arrivals [$inst getName]] } {
+            dict set found [$inst getName] 1
+          }
+          continue
+        }
+        foreach in [$inst getITerms] {
+          if { [$in isInputSignal] && [$in getNet] ne "NULL" } {
+            lappend todo [list backward [$in getNet]]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Signed offset from the mean (ps) of the register farthest from it, by corner
+proc port_offsets { port_regs arrivals } {
+  set report {}
+  foreach corner { slow fast } {
+    set mean  [mean_of $arrivals $corner]
+    set early 0.0
+    set late  0.0
+    foreach reg $port_regs {
+      set offset [expr { [dict get $arrivals $reg $corner] - $mean }]
+      set early [tcl::mathfunc::max $early [expr { -$offset }]]
+      set late  [tcl::mathfunc::max $late $offset]
+    }
+    lappend report [format "%s early %.1f late %.1f ps" $corner $early $late]
+  }
+  return [join $report ", "]
+}
+
+# Setup slack (ps) that the register's paths would have in func. Shift
+# times the same cells and wires at the scan clock's period with the same
+# uncertainty, so a path between registers has the difference of the
+# periods less in func. A port path has in func also the difference of the
+# port budgets: shift's, less the widest that func gives a clk_dsp port.
+# scan_en paths exist in shift alone.
+proc func_setup_slack { args } {
+  set period [get_property [get_clocks $::env(TOP_SHIFT_CLOCK)] period]
+  set worst  1e9
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 {*}$args] {
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    if { [$start is_top_level_port] && [get_full_name $start] eq $::env(SCAN_ENABLE) } {
+      continue
+    }
+    set slack [expr { [get_property $path slack] - $period + $::dsp_period }]
+    if { [$start is_top_level_port] || [$end is_top_level_port] } {
+      set slack [expr { $slack + $::env(TOP_SHIFT_PORT_BUDGET) - $::env(TOP_FUNC_PORT_BUDGET) }]
+    }
+    set worst [expr { min($worst, $slack) }]
+  }
+  return $worst
+}
+
+set arrivals  [dsp_arrivals]
+set port_regs [port_registers $arrivals]
+foreach corner { slow fast } {
+  dict set means $corner [mean_of $arrivals $corner]
+}
+utl::info FLW 256 [format "%d clk_dsp registers, %d port registers; mean %.1f ps at SS, %.1f at FF; before: %s" \
+  [dict size $arrivals] [llength $port_regs] [dict get $means slow] [dict get $means fast] \
+  [port_offsets $port_regs $arrivals]]
+
+set limit       $::env(TOP_PORT_REGISTER_LIMIT)
+set delayed     0
+set rehung      0
+set left        0
+set late_groups [dict create]
+foreach reg $port_regs {
+  set offsets {}
+  foreach corner { slow fast } {
+    dict set offsets $corner [expr { [dict get $arrivals $reg $corner] - [dict get $means $corner] }]
+  }
+  set worst [expr { max(abs([dict get $offsets slow]), abs([dict get $offsets fast])) }]
+  if { $worst <= $limit } {
+    continue
+  }
+  set inst [$block findInst $reg]
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  if { [dict get $offsets slow] < 0 } {
+    # Early: one delay buffer ahead of the clock pin. It delays every path
+    # that the register launches, so their func setup slack must take it.
+    set launch_slack [func_setup_slack -from [get_cells $reg]]
+    if { $launch_slack < $::env(TOP_SKEW_BUFFER_DELAY) + $::env(TOP_ECO6_SETUP_MARGIN) } {
+      utl::warn FLW 257 [format "%s: %.1f ps ahead of the mean, left: its paths have %.1f ps of func setup slack" \
+        $reg [expr { -[dict get $offsets slow] }] $launch_slack]
+      incr left
+      continue
+    }
+    insert_buffer -buffer_cell $::env(TOP_SKEW_BUFFER) -load_pins [get_pins -quiet "$reg/CLK"] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name eco6_skew_$delayed -net_name eco6_skew_${delayed}_net
+    if { [$clock_pin getNet] eq $old_net } {
+      utl::error FLW 258 "no buffer inserted ahead of $reg/CLK"
+    }
+    utl::info FLW 259 [format "%s: %.1f ps ahead of the mean at SS, %.1f at FF; one buffer (func launch slack %.1f ps)" \
+      $reg [expr { -[dict get $offsets slow] }] [expr { -[dict get $offsets fast] }] $launch_slack]
+    incr delayed
+    continue
+  }
+  # Late: gathered by leaf net, below
+  dict lappend late_groups [$old_net getName] $reg
+}
+
+# Late registers: a new buffer beside their leaf's driver, fed from that
+# driver's input net, clocks them one buffer nearer the root than their
+# leaf, so that they keep their gating. They gain the leaf driver's delay
+# less the new buffer's, read here from the slow corner. Moving them
+# earlier takes setup from the paths that they capture, and hold from the
+# paths that they launch, which section 2 repairs.
+set master [[ord::get_db] findMaster $::env(TOP_SKEW_BUFFER)]
+dict for {net_name regs} $late_groups {
+  set net    [$block findNet $net_name]
+  set driver ""
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      set driver [$pin getInst]
+    }
+  }
+  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    utl::warn FLW 260 "[join $regs]: late, left: their leaf $net_name has no buffer for a driver"
+    incr left [llength $regs]
+    continue
+  }
+  set leaf_delay [expr { [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise] -
+                         [get_property [get_pins "[$driver getName]/A"] arrival_max_rise] }]
+  set gain [expr { $leaf_delay - $::env(TOP_SKEW_BUFFER_DELAY) }]
+  set fits 1
+  foreach reg $regs {
+    set after [expr { [dict get $arrivals $reg slow] - [dict get $means slow] - $gain }]
+    set capture_slack [func_setup_slack -to [get_cells $reg]]
+    if { $after > $limit || $capture_slack < $gain + $::env(TOP_ECO6_SETUP_MARGIN) } {
+      utl::warn FLW 261 [format "%s: late, left: %.1f ps behind the mean after a gain of %.1f ps, func capture slack %.1f ps" \
+        $reg $after $gain $capture_slack]
+      set fits 0
+    }
+  }
+  if { !$fits } {
+    incr left [llength $regs]
+    continue
+  }
+  set tap     [odb::dbInst_create $block $master eco6_tap_$rehung]
+  set tap_net [odb::dbNet_create $block eco6_tap_${rehung}_net]
+  $tap_net setSigType CLOCK
+  lassign [$driver getLocation] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect [[$driver findITerm A] getNet]
+  [$tap findITerm Y] connect $tap_net
+  foreach reg $regs {
+    set clock_pin [[$block findInst $reg] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $tap_net
+  }
+  utl::info FLW 262 [format "%s: %.1f ps behind the mean at SS at most; clocked by eco6_tap_%d from %s, the input of %s (its delay %.1f ps, gain %.1f ps)" \
+    [join $regs] [expr { [tcl::mathfunc::max {*}[lmap reg $regs { dict get $arrivals $reg slow }]] - [dict get $means slow] }] \
+    $rehung [[[$driver findITerm A] getNet] getName] [$driver getName] $leaf_delay $gain]
+  incr rehung
+}
+utl::info FLW 263 "$delayed port registers delayed, $rehung buffers for late ones, $left left"
+if { $left > 0 } {
+  utl::error FLW 264 "$left port registers lie more than $limit ps from the mean and could not be moved"
+}
+report_state "port registers"
+
+# ==============================================================================
+# 2. Shift-mode hold on the routed wires
 # ==============================================================================
 
 repair_timing -hold -hold_margin $::env(TOP_ECO6_HOLD_MARGIN) -verbose
@@ -88,7 +365,6 @@ report_state "hold repaired"
 
 set hold_count 0
 set hold_area  0.0
-set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if { ![dict exists $before_cells [$inst getName]] && [regexp {^hold\d+$} [$inst getName]] } {
     incr hold_count
@@ -99,7 +375,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 252 [format "%d hold buffers added, %.2f um2" $hold_count $hold_area]
 
 # ==============================================================================
-# 2. Legal placement of new and resized cells alone
+# 3. Legal placement of new and resized cells alone
 # ==============================================================================
 
 set added   0
@@ -197,6 +473,8 @@ for { set round 0 } { $round < 2 } { incr round } {
 check_antennas -report_file $::env(WORK_DIR)/reports/$name.antenna.rpt
 
 set summary [open $::env(WORK_DIR)/reports/$name.summary w]
+puts $summary [format "%-22s %d" port_regs_delayed  $delayed]
+puts $summary [format "%-22s %d" late_port_taps     $rehung]
 puts $summary [format "%-22s %d" hold_buffers_added $hold_count]
 puts $summary [format "%-22s %d" cells_added        $added]
 puts $summary [format "%-22s %d" cells_resized      $resized]
