@@ -28,17 +28,19 @@ export HOLD_MARGIN          = 10
 export ROUTE_ADJUSTMENT     = 0.25
 
 # corner_reports STAGE, SPEF: timing and clock summary in each mode and
-# corner, one corner a session
+# corner, one corner a session; rerun only when the stage's result changes
 LANE_SHIFT_SDC = constraints/cpr_lane.shift.sdc
 
 define corner_reports
-	@for view in func:$(LANE_SDC) shift:$(LANE_SHIFT_SDC); do \
-	  for corner in slow fast; do \
-	    log=$(LANE)/logs/$(1)_$${view%%:*}_$$corner.log; \
-	    STAGE_INPUT=$(LANE)/$(1).odb STAGE_SPEF=$(2) VIEW_CORNER=$$corner VIEW_MODE=$${view%%:*} \
-	      LANE_SDC=$${view#*:} $(OPENROAD) $(SCRIPTS)/corner_timing.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
-	  done; \
-	done
+	@STAGE_KEY="" $(STAGE) $(1)_reports $(LANE)/reports/$(1)_shift_fast.summary $(LANE)/logs/$(1)_reports.log \
+	  "$(LANE)/stamps/$(1) $(SCRIPTS)/corner_timing.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) $(2)" -- bash -c ' \
+	  for view in func:$(LANE_SDC) shift:$(LANE_SHIFT_SDC); do \
+	    for corner in slow fast; do \
+	      log=$(LANE)/logs/$(1)_$${view%%:*}_$$corner.log; \
+	      STAGE_INPUT=$(LANE)/$(1).odb STAGE_SPEF=$(2) VIEW_CORNER=$$corner VIEW_MODE=$${view%%:*} \
+	        LANE_SDC=$${view#*:} $(OPENROAD) $(SCRIPTS)/corner_timing.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	    done; \
+	  done'
 	@cd $(LANE)/reports && paste $(1)_func_slow.summary $(1)_func_fast.summary \
 	  $(1)_shift_slow.summary $(1)_shift_fast.summary | \
 	  awk '{ printf "%-18s %10s %10s %10s %10s\n", $$1, $$2, $$4, $$6, $$8 }'
@@ -95,15 +97,18 @@ detail-route-lane: route-lane
 .PHONY: final-lane
 final-lane: detail-route-lane
 	$(call lane_stage,6_final,final.tcl,$(LANE)/5_3_fill.odb,,5_3_fill)
-	@$(SCRIPTS)/stream_gds.sh cpr_lane $(LANE)/6_final.def $(LANE)/6_final.gds
+	@STAGE_KEY="" $(STAGE) 6_gds $(LANE)/6_final.gds $(LANE)/logs/6_gds.log \
+	  "$(LANE)/stamps/6_final $(SCRIPTS)/stream_gds.sh" -- $(SCRIPTS)/stream_gds.sh cpr_lane $(LANE)/6_final.def $(LANE)/6_final.gds
 	$(call corner_reports,6_final,$(LANE)/6_final.spef)
 
 # Views for the top, one corner a session, from the routed lane
 .PHONY: views-lane
 views-lane: final-lane
-	@for corner in slow typical fast; do \
-	  STAGE_INPUT=$(LANE)/6_final.odb STAGE_SPEF=$(LANE)/6_final.spef VIEW_CORNER=$$corner \
-	    VIEW_DIR=$(LANE_VIEWS) $(OPENROAD) $(SCRIPTS)/timing_model.tcl \
-	    > $(LANE)/logs/6_view_$$corner.log 2>&1 || { tail -n 30 $(LANE)/logs/6_view_$$corner.log; exit 1; }; \
-	done
+	@STAGE_KEY="" $(STAGE) 6_views $(LANE_VIEWS)/cpr_lane_fast.lib $(LANE)/logs/6_views.log \
+	  "$(LANE)/stamps/6_final $(SCRIPTS)/timing_model.tcl $(LANE_TCL) $(LANE)/6_final.spef" -- bash -c ' \
+	  for corner in slow typical fast; do \
+	    STAGE_INPUT=$(LANE)/6_final.odb STAGE_SPEF=$(LANE)/6_final.spef VIEW_CORNER=$$corner \
+	      VIEW_DIR=$(LANE_VIEWS) $(OPENROAD) $(SCRIPTS)/timing_model.tcl \
+	      > $(LANE)/logs/6_view_$$corner.log 2>&1 || { tail -n 30 $(LANE)/logs/6_view_$$corner.log; exit 1; }; \
+	  done'
 	@ls -l $(LANE_VIEWS)

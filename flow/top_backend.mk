@@ -13,7 +13,7 @@ TOP_ROUTE_SETTINGS  = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_
                       TOP_ROUTE_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_THREADS
 
 # Eight threads for these targets alone: the placement stages keep theirs
-stitch-top cts-top route-top detail-route-top eco-top final-top: TOP_THREADS = 8
+stitch-top cts-top route-top eco-top eco2-top eco3-top eco4-top final-top: private TOP_THREADS = 8
 
 # ==============================================================================
 # Settings
@@ -62,15 +62,38 @@ define top_backend_stage
 endef
 
 # top_corner_reports STAGE, SPEF: timing and clock summary at SS and FF, one
-# corner a session
+# corner a session; rerun only when the stage's result changes, whose stamp
+# covers the SPEF that the stage wrote
 define top_corner_reports
-	@for corner in slow fast; do \
-	  log=$(TOP)/logs/$(1)_$$corner.log; \
-	  $(TOP_ENV) STAGE_INPUT=$(TOP)/$(1).odb STAGE_SPEF=$(2) VIEW_CORNER=$$corner \
-	    $(TOP_OPENROAD) $(SCRIPTS)/top_corner_timing.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
-	done
+	@$(TOP_ENV) STAGE_KEY="" $(STAGE) $(1)_reports $(TOP)/reports/$(1)_fast.summary $(TOP)/logs/$(1)_reports.log \
+	  "$(TOP)/stamps/$(1) $(SCRIPTS)/top_corner_timing.tcl $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- bash -c ' \
+	  for corner in slow fast; do \
+	    log=$(TOP)/logs/$(1)_$$corner.log; \
+	    $(TOP_ENV) STAGE_INPUT=$(TOP)/$(1).odb STAGE_SPEF=$(2) VIEW_CORNER=$$corner \
+	      $(TOP_OPENROAD) $(SCRIPTS)/top_corner_timing.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  done'
 	@cd $(TOP)/reports && paste $(1)_slow.summary $(1)_fast.summary | \
 	  awk '{ printf "%-22s %10s %10s\n", $$1, $$2, $$4 }'
+endef
+
+# top_eco_stage NAME, SCRIPT, INPUT STAGE, SETTINGS, SPEF, LOG PATTERN, MORE INPUTS:
+# an ECO stage from INPUT STAGE's database. With SPEF empty it runs ahead of
+# detailed routing on the global routes; with the input's extraction it
+# routes the nets that it changed.
+define top_eco_stage
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(4))" STAGE_INPUT=$(TOP)/$(3).odb \
+	  STAGE_SPEF=$(5) STAGE_OUTPUT=$(TOP)/$(1).odb \
+	  $(STAGE) $(1) $(TOP)/$(1).odb $(TOP)/logs/$(1).log \
+	  "$(TOP)/stamps/$(if $(5),$(basename $(notdir $(5))),$(3)) $(SCRIPTS)/$(2) $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS) $(7)" -- \
+	  $(TOP_OPENROAD) $(SCRIPTS)/$(2)
+	@grep -E "$(6)|FLW-172" $(TOP)/logs/$(1).log
+endef
+
+# top_extract_stage NAME, INPUT STAGE: parasitics of a routed database
+define top_extract_stage
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/$(2).odb STAGE_OUTPUT=$(TOP)/$(1).spef \
+	  $(STAGE) $(1) $(TOP)/$(1).spef $(TOP)/logs/$(1).log \
+	  "$(TOP)/stamps/$(2) $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
 endef
 
 # ==============================================================================
@@ -78,7 +101,7 @@ endef
 # ==============================================================================
 
 .PHONY: stitch-top
-stitch-top:
+stitch-top: place-top
 	$(call top_backend_stage,4_1_scan_stitch,top_scan_stitch.tcl,$(TOP)/3_3_detail_place.odb,$(TOP_STITCH_SETTINGS),3_3_detail_place)
 	@STAGE_INPUT=$(TOP)/4_1_scan_stitch.odb $(TOP_TRACE) > $(TOP)/logs/scan_trace.log 2>&1 || \
 	  { tail -n 30 $(TOP)/logs/scan_trace.log; exit 1; }
@@ -104,16 +127,8 @@ route-top: cts-top
 	$(call top_corner_reports,5_1_global_route,$(TOP)/5_1_global_route.spef)
 	@cat $(TOP)/reports/5_1_global_route.route
 
-TOP_DETAIL_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER DONT_USE \
-                      TOP_THREADS
-
-.PHONY: detail-route-top
-detail-route-top: route-top
-	$(call top_backend_stage,5_2_detail_route,top_detail_route.tcl,$(TOP)/5_1_global_route.odb,$(TOP_DETAIL_SETTINGS),5_1_global_route,$(LANE_FINAL_LIBS))
-	@grep -E "Number of violations" $(TOP)/logs/5_2_detail_route.log | tail -n 1
-
-# ECO on the routed top, from its extracted parasitics: the hclk tree's
-# delay, slew, setup and hold (top_eco.tcl)
+# First ECO (top_eco.tcl), on the global routes: the hclk tree's delay,
+# slew, setup and hold
 TOP_ECO_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
                    DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_SETUP_PASSES TOP_ROUTE_SETUP_MARGIN \
                    TOP_ECO_HOLD_MARGIN TOP_ECO_SLEW_MARGIN TOP_HCLK_DELAY_BUFFER \
@@ -131,23 +146,11 @@ export TOP_HCLK_BALANCE_TOLERANCE  = 10
 export TOP_HCLK_DELAY_LIMIT        = 40
 
 .PHONY: eco-top
-eco-top: detail-route-top
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_2_detail_route.odb STAGE_OUTPUT=$(TOP)/5_3_extract.spef \
-	  $(STAGE) 5_3_extract $(TOP)/5_3_extract.spef $(TOP)/logs/5_3_extract.log \
-	  "$(TOP)/stamps/5_2_detail_route $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO_SETTINGS))" STAGE_INPUT=$(TOP)/5_2_detail_route.odb \
-	  STAGE_SPEF=$(TOP)/5_3_extract.spef STAGE_OUTPUT=$(TOP)/5_4_eco.odb \
-	  $(STAGE) 5_4_eco $(TOP)/5_4_eco.odb $(TOP)/logs/5_4_eco.log \
-	  "$(TOP)/stamps/5_3_extract $(SCRIPTS)/top_eco.tcl $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
-	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco.tcl
-	@grep -E "FLW-019[1-6]" $(TOP)/logs/5_4_eco.log
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_4_eco.odb STAGE_OUTPUT=$(TOP)/5_5_fill.odb \
-	  $(STAGE) 5_5_fill $(TOP)/5_5_fill.odb $(TOP)/logs/5_5_fill.log \
-	  "$(TOP)/stamps/5_4_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
+eco-top: route-top
+	$(call top_eco_stage,5_2_eco,top_eco.tcl,5_1_global_route,$(TOP_ECO_SETTINGS),,FLW-019[1-6])
 
-# Second ECO on the routed top (top_eco2.tcl): the rails at the lanes' halo
-# edges, the port registers' clock gates, slew, setup and hold, from the
-# first ECO's routed database and its extracted wires
+# Second ECO (top_eco2.tcl), on the global routes: the rails at the lanes'
+# halo edges, the port registers' clock gates, slew, setup and hold
 TOP_ECO2_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
                     DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_SETUP_PASSES TOP_ECO_SLEW_MARGIN \
                     TOP_SKEW_BUFFER TOP_SKEW_BUFFER_DELAY TOP_PORT_SKEW_TOLERANCE TOP_PORT_SKEW_ROUNDS \
@@ -175,27 +178,14 @@ export TOP_PORT_SKEW_ROUNDS     = 8
 export TOP_LEAF_CLUSTER_UM      = 20
 export TOP_LEAF_SLEW_LIMIT      = 55
 
-# Margins of the second ECO's repair (ps). The routed slack is read from
-# extracted wires, so the hold margin covers only the new nets' estimate.
+# Margins of the second ECO's repair (ps). The stage reads its slack from
+# the global routes; the fifth ECO repairs hold again on extracted wires.
 export TOP_ECO2_SETUP_MARGIN    = 20
 export TOP_ECO2_HOLD_MARGIN     = 5
 
-eco2-top: TOP_THREADS = 12
-
 .PHONY: eco2-top
 eco2-top: eco-top
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_4_eco.odb STAGE_OUTPUT=$(TOP)/5_6_extract.spef \
-	  $(STAGE) 5_6_extract $(TOP)/5_6_extract.spef $(TOP)/logs/5_6_extract.log \
-	  "$(TOP)/stamps/5_4_eco $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO2_SETTINGS))" STAGE_INPUT=$(TOP)/5_4_eco.odb \
-	  STAGE_SPEF=$(TOP)/5_6_extract.spef STAGE_OUTPUT=$(TOP)/5_7_eco.odb \
-	  $(STAGE) 5_7_eco $(TOP)/5_7_eco.odb $(TOP)/logs/5_7_eco.log \
-	  "$(TOP)/stamps/5_6_extract $(SCRIPTS)/top_eco2.tcl $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
-	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco2.tcl
-	@grep -E "FLW-020[1-9]" $(TOP)/logs/5_7_eco.log
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_7_eco.odb STAGE_OUTPUT=$(TOP)/5_8_fill.odb \
-	  $(STAGE) 5_8_fill $(TOP)/5_8_fill.odb $(TOP)/logs/5_8_fill.log \
-	  "$(TOP)/stamps/5_7_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
+	$(call top_eco_stage,5_3_eco2,top_eco2.tcl,5_2_eco,$(TOP_ECO2_SETTINGS),,FLW-020[1-9])
 
 # Third ECO (top_eco3.tcl): the launching register of the ingress gate
 # enables clocked from an earlier tree net, then slew, setup and hold
@@ -204,26 +194,16 @@ TOP_ECO3_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LA
                     TOP_ECO3_LAUNCH_MARGIN TOP_ECO3_SETUP_MARGIN TOP_ECO3_HOLD_MARGIN TOP_THREADS
 
 # Margins of the third ECO (ps). A launching register is moved until its gate
-# enable has the launch margin, since the new clock pin's wire is not in the
-# extracted parasitics; the second ECO's estimate of its new nets missed
-# setup by 39 ps and hold by 10 ps once routed.
+# enable has the launch margin, since its new clock pin's wire is an
+# estimate; on the routed top, the second ECO's estimate of its new nets
+# missed setup by 39 ps and hold by 10 ps once routed.
 export TOP_ECO3_LAUNCH_MARGIN   = 50
 export TOP_ECO3_SETUP_MARGIN    = 25
 export TOP_ECO3_HOLD_MARGIN     = 8
 
-eco3-top: TOP_THREADS = 14
-
 .PHONY: eco3-top
 eco3-top: eco2-top
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_7_eco.odb STAGE_OUTPUT=$(TOP)/5_9_extract.spef \
-	  $(STAGE) 5_9_extract $(TOP)/5_9_extract.spef $(TOP)/logs/5_9_extract.log \
-	  "$(TOP)/stamps/5_7_eco $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO3_SETTINGS))" STAGE_INPUT=$(TOP)/5_7_eco.odb \
-	  STAGE_SPEF=$(TOP)/5_9_extract.spef STAGE_OUTPUT=$(TOP)/5_10_eco.odb \
-	  $(STAGE) 5_10_eco $(TOP)/5_10_eco.odb $(TOP)/logs/5_10_eco.log \
-	  "$(TOP)/stamps/5_9_extract $(SCRIPTS)/top_eco3.tcl $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
-	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco3.tcl
-	@grep -E "FLW-021[1-9]" $(TOP)/logs/5_10_eco.log
+	$(call top_eco_stage,5_4_eco3,top_eco3.tcl,5_3_eco2,$(TOP_ECO3_SETTINGS),,FLW-021[1-9])
 
 # Fourth ECO (top_eco4.tcl): long leaf nets split, early port registers
 # delayed one at a time, the clock-mux select driver sized up, slew and hold
@@ -255,45 +235,42 @@ export TOP_ECO4_REMOVAL_GUARD   = 6
 # hold 25 ps tighter than the lane's view (runs/top_eco2.rst)
 export TOP_ECO4_LANE_GUARD      = 30
 
-eco4-top: TOP_THREADS = 14
-
 .PHONY: eco4-top
 eco4-top: eco3-top
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_10_eco.odb STAGE_OUTPUT=$(TOP)/5_12_extract.spef \
-	  $(STAGE) 5_12_extract $(TOP)/5_12_extract.spef $(TOP)/logs/5_12_extract.log \
-	  "$(TOP)/stamps/5_10_eco $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO4_SETTINGS))" STAGE_INPUT=$(TOP)/5_10_eco.odb \
-	  STAGE_SPEF=$(TOP)/5_12_extract.spef STAGE_OUTPUT=$(TOP)/5_13_eco.odb \
-	  $(STAGE) 5_13_eco $(TOP)/5_13_eco.odb $(TOP)/logs/5_13_eco.log \
-	  "$(TOP)/stamps/5_12_extract $(SCRIPTS)/top_eco4.tcl $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
-	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco4.tcl
-	@grep -E "FLW-02(2[1-9]|3[0-9])" $(TOP)/logs/5_13_eco.log
+	$(call top_eco_stage,5_5_eco4,top_eco4.tcl,5_4_eco3,$(TOP_ECO4_SETTINGS),,FLW-02(2[1-9]|3[0-9]))
 
-# Fifth ECO (top_eco5.tcl): hold on the fourth ECO's routed wires
+# Detailed routing, once, after the ECO stages that run on the global routes
+TOP_DETAIL_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER DONT_USE \
+                      TOP_THREADS
+
+detail-route-top: private TOP_THREADS = 14
+
+.PHONY: detail-route-top
+detail-route-top: eco4-top
+	$(call top_backend_stage,5_6_detail_route,top_detail_route.tcl,$(TOP)/5_5_eco4.odb,$(TOP_DETAIL_SETTINGS),5_5_eco4,$(LANE_FINAL_LIBS))
+	@grep -E "Number of violations" $(TOP)/logs/5_6_detail_route.log | tail -n 1
+
+# Fifth ECO (top_eco5.tcl): hold on the detailed-routed top's extracted wires
 TOP_ECO5_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
-                    DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_ECO5_HOLD_MARGIN TOP_THREADS
+                    DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_ECO5_HOLD_MARGIN TOP_THREADS \
+                    TOP_ECO_SLEW_MARGIN TOP_ECO5_SETUP_MARGIN TOP_SETUP_PASSES
 
 # Hold margin (ps) of the fifth ECO. Its slack is read from extracted wires,
 # which the flow's final reports matched to within 0.1 ps of sign-off after
 # the third ECO, so the margin covers only the new buffers' own wires.
 export TOP_ECO5_HOLD_MARGIN     = 5
+# Setup margin (ps) of the fifth ECO, which repairs setup only where the
+# routed top reads less: the GR estimate read setup 20 to 45 ps worse than
+# the extracted wires on other ASAP7 blocks, so the routed top is expected
+# above it.
+export TOP_ECO5_SETUP_MARGIN    = 5
 
-eco5-top: TOP_THREADS = 14
+eco5-top: private TOP_THREADS = 14
 
 .PHONY: eco5-top
-eco5-top: eco4-top
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_13_eco.odb STAGE_OUTPUT=$(TOP)/5_15_extract.spef \
-	  $(STAGE) 5_15_extract $(TOP)/5_15_extract.spef $(TOP)/logs/5_15_extract.log \
-	  "$(TOP)/stamps/5_13_eco $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO5_SETTINGS))" STAGE_INPUT=$(TOP)/5_13_eco.odb \
-	  STAGE_SPEF=$(TOP)/5_15_extract.spef STAGE_OUTPUT=$(TOP)/5_16_eco.odb \
-	  $(STAGE) 5_16_eco $(TOP)/5_16_eco.odb $(TOP)/logs/5_16_eco.log \
-	  "$(TOP)/stamps/5_15_extract $(SCRIPTS)/top_eco5.tcl $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
-	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco5.tcl
-	@grep -E "FLW-024[1-4]" $(TOP)/logs/5_16_eco.log
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_16_eco.odb STAGE_OUTPUT=$(TOP)/5_17_fill.odb \
-	  $(STAGE) 5_17_fill $(TOP)/5_17_fill.odb $(TOP)/logs/5_17_fill.log \
-	  "$(TOP)/stamps/5_16_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
+eco5-top: detail-route-top
+	$(call top_extract_stage,5_7_extract,5_6_detail_route)
+	$(call top_eco_stage,5_8_eco5,top_eco5.tcl,5_6_detail_route,$(TOP_ECO5_SETTINGS),$(TOP)/5_7_extract.spef,FLW-024[1-5])
 
 # Sixth ECO (top_eco6.tcl): clk_dsp port registers moved nearer the mean
 # arrival, and hold in shift mode, on the fifth ECO's routed wires
@@ -325,29 +302,24 @@ export TOP_HCLK_REGISTERS       = u_regs/u_host.*
 # TOP_SKEW_BUFFER fed from its leaf driver's input.
 export TOP_PORT_REGISTER_LIMIT  = 38
 
-eco6-top: TOP_THREADS = 12
+eco6-top: private TOP_THREADS = 14
 
 .PHONY: eco6-top
 eco6-top: eco5-top
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_16_eco.odb STAGE_OUTPUT=$(TOP)/5_18_extract.spef \
-	  $(STAGE) 5_18_extract $(TOP)/5_18_extract.spef $(TOP)/logs/5_18_extract.log \
-	  "$(TOP)/stamps/5_16_eco $(SCRIPTS)/top_extract.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/top_extract.tcl
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO6_SETTINGS))" STAGE_INPUT=$(TOP)/5_16_eco.odb \
-	  STAGE_SPEF=$(TOP)/5_18_extract.spef STAGE_OUTPUT=$(TOP)/5_19_eco.odb \
-	  $(STAGE) 5_19_eco $(TOP)/5_19_eco.odb $(TOP)/logs/5_19_eco.log \
-	  "$(TOP)/stamps/5_18_extract $(SCRIPTS)/top_eco6.tcl $(TOP_SHIFT_SDC) $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
-	  $(TOP_OPENROAD) $(SCRIPTS)/top_eco6.tcl
-	@grep -E "FLW-025[1-4]" $(TOP)/logs/5_19_eco.log
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_19_eco.odb STAGE_OUTPUT=$(TOP)/5_20_fill.odb \
-	  $(STAGE) 5_20_fill $(TOP)/5_20_fill.odb $(TOP)/logs/5_20_fill.log \
-	  "$(TOP)/stamps/5_19_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
+	$(call top_extract_stage,5_9_extract,5_8_eco5)
+	$(call top_eco_stage,5_10_eco6,top_eco6.tcl,5_8_eco5,$(TOP_ECO6_SETTINGS),$(TOP)/5_9_extract.spef,FLW-025[1-4],$(TOP_SHIFT_SDC))
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_10_eco6.odb STAGE_OUTPUT=$(TOP)/5_11_fill.odb \
+	  $(STAGE) 5_11_fill $(TOP)/5_11_fill.odb $(TOP)/logs/5_11_fill.log \
+	  "$(TOP)/stamps/5_10_eco6 $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
 
 # The SRAM model has no layout: its cells stay empty in the stream.
 .PHONY: final-top
 final-top: eco6-top final-lane
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_20_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_11_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
 	  $(STAGE) 6_final $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
-	  "$(TOP)/stamps/5_20_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
-	@GDS_ALLOW_EMPTY="fakeregfile_128x64" $(SCRIPTS)/stream_gds.sh cpr_top $(TOP)/6_final.def $(TOP)/6_final.gds \
+	  "$(TOP)/stamps/5_11_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
+	@$(TOP_ENV) STAGE_KEY="" GDS_ALLOW_EMPTY="fakeregfile_128x64" $(STAGE) 6_gds $(TOP)/6_final.gds $(TOP)/logs/6_gds.log \
+	  "$(TOP)/stamps/6_final $(LANE)/stamps/6_gds $(SCRIPTS)/stream_gds.sh" -- \
+	  $(SCRIPTS)/stream_gds.sh cpr_top $(TOP)/6_final.def $(TOP)/6_final.gds \
 	  $(LANE_VIEWS)/cpr_lane.lef $(TOP_SRAM_LEF) -- $(LANE)/6_final.gds
 	$(call top_corner_reports,6_final,$(TOP)/6_final.spef)

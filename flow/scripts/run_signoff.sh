@@ -9,6 +9,8 @@ logs=build/signoff_logs
 rm -rf "$logs"
 mkdir -p "$logs"
 jobs=${SIGNOFF_JOBS:-8}
+# The lane's run shares the machine with the top's build
+lane_jobs=${SIGNOFF_LANE_JOBS:-4}
 results=()
 failed=0
 
@@ -34,21 +36,42 @@ step() {
 # Layout of both levels
 # ==============================================================================
 
-# Without a routed top nothing else can be judged, so a failed build stops
-# the run here.
-step build make final-top
+# The lane's sign-off runs beside the top's build, from the lane's routed
+# views on. Without a routed top nothing else can be judged, so a failed
+# build stops the run here. The top's levels check reads the lane's whole
+# run from build/signoff.
+step build_lane make views-lane
 if [ $failed -ne 0 ]; then
+  tail -n 30 "$logs/build_lane.log"
+  echo "make signoff: the lane's build failed"
+  exit 1
+fi
+lane_start=$SECONDS
+signoff run signoff/cpr_lane.toml -j "$lane_jobs" > "$logs/signoff_lane.log" 2>&1 &
+lane_pid=$!
+failed_before=$failed
+step build make final-top
+build_failed=$((failed - failed_before))
+wait $lane_pid
+lane_status=$?
+lane_verdict=$(grep -E "^SIGNOFF " "$logs/signoff_lane.log" | tail -n 1)
+lane_result=PASS
+if [ $lane_status -ne 0 ]; then
+  lane_result=FAIL
+  failed=$((failed + 1))
+fi
+results+=("$(printf '%-12s %-5s %6d s  %s' signoff_lane $lane_result $((SECONDS - lane_start)) "$lane_verdict")")
+echo "$lane_result  signoff_lane  ($((SECONDS - lane_start)) s)"
+if [ $build_failed -ne 0 ]; then
   tail -n 30 "$logs/build.log"
-  echo "make signoff: the build failed"
+  echo "make signoff: the top's build failed"
   exit 1
 fi
 
 # ==============================================================================
-# Sign-off, the lane first
+# Sign-off of the top
 # ==============================================================================
 
-# The top's levels check reads the lane's whole run from build/signoff.
-step signoff_lane signoff run signoff/cpr_lane.toml -j "$jobs"
 step signoff_top  signoff run signoff/cpr_top.toml -j "$jobs"
 
 # ==============================================================================

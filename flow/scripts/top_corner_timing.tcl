@@ -11,8 +11,14 @@ read_db $::env(STAGE_INPUT)
 set_top_wire_rc
 
 set ::clock_tree_built 1
+# With several corners loaded, estimate_parasitics -spef_file writes one
+# file a corner, NAME_CORNER.spef: that corner's file stands in for NAME.spef.
 if { $::env(STAGE_SPEF) ne "" } {
-  read_spef $::env(STAGE_SPEF)
+  set spef $::env(STAGE_SPEF)
+  if { ![file exists $spef] } {
+    set spef [file rootname $spef]_$corner.spef
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -88,3 +88,73 @@ proc repair_hold { corner mode } {
     $corner $buffers $hold_area $cell_area [expr { 100.0 * $hold_area / $cell_area }] [expr { 0.08 * $cell_area }]]
   close $report
 }
+
+# Parasitics of an ECO stage. On a detailed-routed database the stage reads
+# the extraction of its input (STAGE_SPEF) at both corners; ahead of
+# detailed routing, where STAGE_SPEF is empty, it estimates them from the
+# global routes, which the stage's edits then update incrementally.
+proc read_eco_parasitics {} {
+  # The check also readies the detailed placer, without which insert_buffer
+  # -location stops with a floating-point exception in its legalisation.
+  check_placement
+  set spef [expr { [info exists ::env(STAGE_SPEF)] ? $::env(STAGE_SPEF) : "" }]
+  if { $spef ne "" } {
+    foreach corner { slow fast } {
+      read_spef -corner $corner $spef
+    }
+    return
+  }
+  if { ![grt::have_routes] } {
+    utl::error FLW 171 "[ord::get_db_block] holds neither global routes nor an extraction for the ECO"
+  }
+  estimate_parasitics -global_routing
+  # After edits made through the database, the resizer's repairs stop with
+  # EST-0104 (inconsistent parasitics state), even once the edits are routed
+  # and the parasitics estimated again from the global routes; an estimate
+  # from placement in between clears that state. Each repair therefore first
+  # routes the stage's edits so far, estimates from placement and then from
+  # the global routes, and opens a new incremental routing for the edits
+  # after it.
+  foreach command { repair_design repair_timing } {
+    rename ::$command ::eco_resizer_$command
+    proc ::$command { args } [format {
+      global_route -end_incremental
+      estimate_parasitics -placement
+      estimate_parasitics -global_routing
+      ::eco_resizer_%s {*}$args
+      global_route -start_incremental
+    } $command]
+  }
+}
+
+# Detailed routing of the nets that an ECO stage changed, with at most two
+# rounds of antenna repair. Ahead of detailed routing the stage keeps the
+# updated global routes alone, and the detailed-route stage routes them all.
+proc eco_detailed_route { name } {
+  set spef [expr { [info exists ::env(STAGE_SPEF)] ? $::env(STAGE_SPEF) : "" }]
+  if { $spef eq "" } {
+    utl::info FLW 172 "$name: ahead of detailed routing, global routes kept"
+    return
+  }
+  set route_args [list \
+    -output_drc           $::env(WORK_DIR)/reports/$name.drc.rpt \
+    -droute_end_iter      64 \
+    -or_seed              42 \
+    -verbose              1]
+  detailed_route {*}$route_args
+
+  for { set round 0 } { $round < 2 } { incr round } {
+    if { [check_antennas] == 0 } {
+      break
+    }
+    repair_antennas -ratio_margin 20
+    detailed_placement
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(WORK_DIR)/reports/$name.antenna.rpt
+}
+
+# A stage's name, for its reports: its output's name without the suffix
+proc eco_stage_name {} {
+  return [file rootname [file tail $::env(STAGE_OUTPUT)]]
+}

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# top_eco.tcl: timing and electrical ECO on the routed top
+# top_eco.tcl: first timing and electrical ECO of the top
 # -----------------------------------------------------------------------------
 # The routed top missed (runs/top_final.rst):
 #   - slew on the clock gate clones' SE and ENA pins, whose nets were not
@@ -12,6 +12,10 @@
 # arrival, repairs slew, setup and hold on the extracted parasitics at SS
 # and FF, legalises the new and resized cells alone, and routes again only
 # the nets whose pins changed or moved.
+# In the flow this stage runs on the global routes, ahead of the single
+# detailed route: with STAGE_SPEF empty it reads parasitics estimated from
+# the global routes and keeps the updated global routes (top_corners.tcl).
+# The history above is that of its first runs, on the routed top.
 
 source [file dirname [info script]]/top_corners.tcl
 source [file dirname [info script]]/top_clock_domains.tcl
@@ -20,12 +24,10 @@ read_corner_libraries { slow fast }
 read_db $::env(STAGE_INPUT)
 set_top_wire_rc
 set ::clock_tree_built 1
-foreach corner { slow fast } {
-  read_spef -corner $corner $::env(STAGE_SPEF)
-}
+read_eco_parasitics
 
 set block [ord::get_db_block]
-set name  5_4_eco
+set name  [eco_stage_name]
 
 # ==============================================================================
 # Constraints
@@ -266,22 +268,7 @@ global_route -end_incremental -congestion_report_file $::env(WORK_DIR)/reports/$
 # Detailed routing of the changed nets
 # ==============================================================================
 
-set route_args [list \
-  -output_drc           $::env(WORK_DIR)/reports/$name.drc.rpt \
-  -droute_end_iter      64 \
-  -or_seed              42 \
-  -verbose              1]
-detailed_route {*}$route_args
-
-for { set round 0 } { $round < 2 } { incr round } {
-  if { [check_antennas] == 0 } {
-    break
-  }
-  repair_antennas -ratio_margin 20
-  detailed_placement
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(WORK_DIR)/reports/$name.antenna.rpt
+eco_detailed_route $name
 
 set summary [open $::env(WORK_DIR)/reports/$name.summary w]
 puts $summary [format "%-22s %d" hclk_delay_buffers $chain]

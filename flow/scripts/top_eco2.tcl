@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# top_eco2.tcl: second ECO on the routed top
+# top_eco2.tcl: second ECO of the top
 # -----------------------------------------------------------------------------
 # After the first ECO, the top's sign-off run (runs/top_eco.rst) missed:
 #   - static IR drop on VSS: the core grid's M5 straps stop about 0.5 um short
@@ -21,6 +21,10 @@
 #      still misses) and hold at SS and FF;
 #   5. legalises the new and resized cells alone, and routes again only the
 #      nets whose pins changed or moved.
+# In the flow this stage runs on the global routes, ahead of the single
+# detailed route: with STAGE_SPEF empty it reads parasitics estimated from
+# the global routes and keeps the updated global routes (top_corners.tcl).
+# The history above is that of its first runs, on the routed top.
 
 source [file dirname [info script]]/top_corners.tcl
 source [file dirname [info script]]/top_clock_domains.tcl
@@ -29,13 +33,11 @@ read_corner_libraries { slow fast }
 read_db $::env(STAGE_INPUT)
 set_top_wire_rc
 set ::clock_tree_built 1
-foreach corner { slow fast } {
-  read_spef -corner $corner $::env(STAGE_SPEF)
-}
+read_eco_parasitics
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
-set name  5_7_eco
+set name  [eco_stage_name]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ==============================================================================
@@ -620,22 +622,7 @@ global_route -end_incremental -congestion_report_file $::env(WORK_DIR)/reports/$
 # Detailed routing of the changed nets
 # ==============================================================================
 
-set route_args [list \
-  -output_drc           $::env(WORK_DIR)/reports/$name.drc.rpt \
-  -droute_end_iter      64 \
-  -or_seed              42 \
-  -verbose              1]
-detailed_route {*}$route_args
-
-for { set round 0 } { $round < 2 } { incr round } {
-  if { [check_antennas] == 0 } {
-    break
-  }
-  repair_antennas -ratio_margin 20
-  detailed_placement
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(WORK_DIR)/reports/$name.antenna.rpt
+eco_detailed_route $name
 
 set summary [open $::env(WORK_DIR)/reports/$name.summary w]
 puts $summary [format "%-22s %d" rails_joined       $joined]

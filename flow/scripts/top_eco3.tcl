@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# top_eco3.tcl: third ECO on the routed top
+# top_eco3.tcl: third ECO of the top
 # -----------------------------------------------------------------------------
 # After the second ECO the routed top still missed setup at SS on the
 # ingress stage gates' enables (-19.7 ps), whose launching register
@@ -9,6 +9,10 @@
 # the nearest net up its own branch of the tree that arrives early enough,
 # then repairs slew, setup and hold on the extracted wires, legalises the new
 # and resized cells alone, and routes again only the changed nets.
+# In the flow this stage runs on the global routes, ahead of the single
+# detailed route: with STAGE_SPEF empty it reads parasitics estimated from
+# the global routes and keeps the updated global routes (top_corners.tcl).
+# The history above is that of its first runs, on the routed top.
 
 source [file dirname [info script]]/top_corners.tcl
 source [file dirname [info script]]/top_clock_domains.tcl
@@ -17,12 +21,10 @@ read_corner_libraries { slow fast }
 read_db $::env(STAGE_INPUT)
 set_top_wire_rc
 set ::clock_tree_built 1
-foreach corner { slow fast } {
-  read_spef -corner $corner $::env(STAGE_SPEF)
-}
+read_eco_parasitics
 
 set block [ord::get_db_block]
-set name  5_10_eco
+set name  [eco_stage_name]
 
 # ==============================================================================
 # Constraints: the first ECO's reading of the shift-mode hold checks
@@ -295,22 +297,7 @@ global_route -end_incremental -congestion_report_file $::env(WORK_DIR)/reports/$
 # Detailed routing of the changed nets
 # ==============================================================================
 
-set route_args [list \
-  -output_drc           $::env(WORK_DIR)/reports/$name.drc.rpt \
-  -droute_end_iter      64 \
-  -or_seed              42 \
-  -verbose              1]
-detailed_route {*}$route_args
-
-for { set round 0 } { $round < 2 } { incr round } {
-  if { [check_antennas] == 0 } {
-    break
-  }
-  repair_antennas -ratio_margin 20
-  detailed_placement
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(WORK_DIR)/reports/$name.antenna.rpt
+eco_detailed_route $name
 
 set summary [open $::env(WORK_DIR)/reports/$name.summary w]
 puts $summary [format "%-22s %d" registers_advanced [dict size $advanced]]

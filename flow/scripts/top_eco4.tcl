@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# top_eco4.tcl: fourth ECO on the routed top
+# top_eco4.tcl: fourth ECO of the top
 # -----------------------------------------------------------------------------
 # After the third ECO the top's sign-off run (runs/top_eco2.rst) missed:
 #   - the clock-pin slew limit at TT on 40 pins of a few long leaf nets,
@@ -21,6 +21,10 @@
 #   6. legalises the new and resized cells alone, and routes again only the
 #      nets whose pins changed or moved.
 # With TOP_ECO4_TRIAL set, the stage stops after step 4 and writes nothing.
+# In the flow this stage runs on the global routes, ahead of the single
+# detailed route: with STAGE_SPEF empty it reads parasitics estimated from
+# the global routes and keeps the updated global routes (top_corners.tcl).
+# The history above is that of its first runs, on the routed top.
 
 source [file dirname [info script]]/top_corners.tcl
 source [file dirname [info script]]/top_clock_domains.tcl
@@ -29,12 +33,10 @@ read_corner_libraries { slow fast }
 read_db $::env(STAGE_INPUT)
 set_top_wire_rc
 set ::clock_tree_built 1
-foreach corner { slow fast } {
-  read_spef -corner $corner $::env(STAGE_SPEF)
-}
+read_eco_parasitics
 
 set block [ord::get_db_block]
-set name  5_13_eco
+set name  [eco_stage_name]
 set dbu   [$block getDbUnitsPerMicron]
 set trial [expr { [info exists ::env(TOP_ECO4_TRIAL)] && $::env(TOP_ECO4_TRIAL) ne "" }]
 
@@ -464,7 +466,7 @@ foreach register $split_registers {
           set driver [$other getInst]
         }
       }
-      if { $driver eq "" || ![regexp {^hold\d+$} [$driver getName]] } {
+      if { $driver eq "" || ![regexp {(^|/)hold\d+$} [$driver getName]] } {
         break
       }
       lappend hold_names [$driver getName]
@@ -591,7 +593,7 @@ report_state "hold repaired"
 set hold_count 0
 set hold_area  0.0
 foreach inst [$block getInsts] {
-  if { ![dict exists $before_cells [$inst getName]] && [regexp {^hold\d+$} [$inst getName]] } {
+  if { ![dict exists $before_cells [$inst getName]] && [regexp {(^|/)hold\d+$} [$inst getName]] } {
     incr hold_count
     set master [$inst getMaster]
     set hold_area [expr { $hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
@@ -686,22 +688,7 @@ global_route -end_incremental -congestion_report_file $::env(WORK_DIR)/reports/$
 # Detailed routing of the changed nets
 # ==============================================================================
 
-set route_args [list \
-  -output_drc           $::env(WORK_DIR)/reports/$name.drc.rpt \
-  -droute_end_iter      64 \
-  -or_seed              42 \
-  -verbose              1]
-detailed_route {*}$route_args
-
-for { set round 0 } { $round < 2 } { incr round } {
-  if { [check_antennas] == 0 } {
-    break
-  }
-  repair_antennas -ratio_margin 20
-  detailed_placement
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(WORK_DIR)/reports/$name.antenna.rpt
+eco_detailed_route $name
 
 set summary [open $::env(WORK_DIR)/reports/$name.summary w]
 puts $summary [format "%-22s %d" leaf_nets_split    $split_nets]

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# top_eco5.tcl: hold repair on the fourth ECO's routed wires
+# top_eco5.tcl: hold repair on the routed top's extracted wires
 # -----------------------------------------------------------------------------
 # The fourth ECO removed hold buffers ahead of the split leaves' registers
 # on the strength of estimated wires for the new leaf copies. Routed and
@@ -8,6 +8,9 @@
 # and 82 ps at FF on scan hops into them. This stage repairs hold on the
 # extracted wires alone, at a small margin, and routes again only the
 # changed nets.
+# In the flow this stage follows the single detailed route, which comes
+# after the first four ECOs' edits on the global routes; the history above
+# is that of its first run, after the fourth ECO's own detailed route.
 
 source [file dirname [info script]]/top_corners.tcl
 source [file dirname [info script]]/top_clock_domains.tcl
@@ -16,12 +19,10 @@ read_corner_libraries { slow fast }
 read_db $::env(STAGE_INPUT)
 set_top_wire_rc
 set ::clock_tree_built 1
-foreach corner { slow fast } {
-  read_spef -corner $corner $::env(STAGE_SPEF)
-}
+read_eco_parasitics
 
 set block [ord::get_db_block]
-set name  5_16_eco
+set name  [eco_stage_name]
 
 # ==============================================================================
 # Constraints: the earlier ECOs' reading of the shift-mode hold checks
@@ -102,7 +103,25 @@ report_state "routed"
 global_route -start_incremental
 
 # ==============================================================================
-# 1. Hold on the routed wires
+# 1. Slew and setup on the routed wires, where they miss
+# ==============================================================================
+
+# The earlier ECOs repaired slew and setup on estimated wires; once routed,
+# a net can read over the limit or a path under the margin. Nothing is
+# changed where both hold.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+if { $slew_misses + $cap_misses > 0 } {
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+}
+utl::info FLW 245 "$slew_misses slew and $cap_misses capacitance misses before repair"
+if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(TOP_ECO5_SETUP_MARGIN) } {
+  repair_timing -setup -setup_margin $::env(TOP_ECO5_SETUP_MARGIN) -max_passes $::env(TOP_SETUP_PASSES) -verbose
+}
+report_state "slew, setup"
+
+# ==============================================================================
+# 2. Hold on the routed wires
 # ==============================================================================
 
 # scan_en is freed with its shift-mode delay, so that the SE pins' hold is
@@ -119,7 +138,7 @@ set hold_count 0
 set hold_area  0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
-  if { ![dict exists $before_cells [$inst getName]] && [regexp {^hold\d+$} [$inst getName]] } {
+  if { ![dict exists $before_cells [$inst getName]] && [regexp {(^|/)hold\d+$} [$inst getName]] } {
     incr hold_count
     set master [$inst getMaster]
     set hold_area [expr { $hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
@@ -128,7 +147,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 242 [format "%d hold buffers added, %.2f um2" $hold_count $hold_area]
 
 # ==============================================================================
-# 2. Legal placement of new and resized cells alone
+# 3. Legal placement of new and resized cells alone
 # ==============================================================================
 
 set added   0
@@ -208,22 +227,7 @@ global_route -end_incremental -congestion_report_file $::env(WORK_DIR)/reports/$
 # Detailed routing of the changed nets
 # ==============================================================================
 
-set route_args [list \
-  -output_drc           $::env(WORK_DIR)/reports/$name.drc.rpt \
-  -droute_end_iter      64 \
-  -or_seed              42 \
-  -verbose              1]
-detailed_route {*}$route_args
-
-for { set round 0 } { $round < 2 } { incr round } {
-  if { [check_antennas] == 0 } {
-    break
-  }
-  repair_antennas -ratio_margin 20
-  detailed_placement
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(WORK_DIR)/reports/$name.antenna.rpt
+eco_detailed_route $name
 
 set summary [open $::env(WORK_DIR)/reports/$name.summary w]
 puts $summary [format "%-22s %d" hold_buffers_added $hold_count]

@@ -20,13 +20,11 @@ read_corner_libraries { slow fast }
 read_db $::env(STAGE_INPUT)
 set_top_wire_rc
 set ::clock_tree_built 1
-foreach corner { slow fast } {
-  read_spef -corner $corner $::env(STAGE_SPEF)
-}
+read_eco_parasitics
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set name  5_19_eco
+set name  [eco_stage_name]
 
 # ==============================================================================
 # Constraints: shift mode
@@ -366,7 +364,7 @@ report_state "hold repaired"
 set hold_count 0
 set hold_area  0.0
 foreach inst [$block getInsts] {
-  if { ![dict exists $before_cells [$inst getName]] && [regexp {^hold\d+$} [$inst getName]] } {
+  if { ![dict exists $before_cells [$inst getName]] && [regexp {(^|/)hold\d+$} [$inst getName]] } {
     incr hold_count
     set master [$inst getMaster]
     set hold_area [expr { $hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
@@ -455,22 +453,7 @@ global_route -end_incremental -congestion_report_file $::env(WORK_DIR)/reports/$
 # Detailed routing of the changed nets
 # ==============================================================================
 
-set route_args [list \
-  -output_drc           $::env(WORK_DIR)/reports/$name.drc.rpt \
-  -droute_end_iter      64 \
-  -or_seed              42 \
-  -verbose              1]
-detailed_route {*}$route_args
-
-for { set round 0 } { $round < 2 } { incr round } {
-  if { [check_antennas] == 0 } {
-    break
-  }
-  repair_antennas -ratio_margin 20
-  detailed_placement
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(WORK_DIR)/reports/$name.antenna.rpt
+eco_detailed_route $name
 
 set summary [open $::env(WORK_DIR)/reports/$name.summary w]
 puts $summary [format "%-22s %d" port_regs_delayed  $delayed]
