@@ -62,6 +62,11 @@ Run                    Stage             WNS (ps)  TNS (ps)  Hold      Overflow 
 ``top_eco4``           fifth ECO,        +15.5     0.0       +6.8      0         0      5,137.4
                        detailed route,
                        signoff
+``top_rebuild``        global route      -166.8    -2,904.6  +8.5      0         -      4,996.0
+                       (repaired)
+``top_rebuild``        four ECOs on the  -3.1      -3.1      +8.0      -         0      5,250.8
+                       global routes
+``top_rebuild``        detailed route    -42.8     -42.8     -3.3      0         0      5,250.8
 =====================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -97,6 +102,13 @@ and electrical slew, and misses shift hold at FF by 3.0 ps and the port
 skew of four registers. The detailed-route rows of both levels leave filler
 out of the area.
 
+``top_rebuild`` rebuilds both levels on a new machine from the committed
+files: the lane comes out the same and passes its signoff run again, and
+the top runs the new stage chain that routes once, with the four first ECO
+stages on the global routes (their row gives the last stage's own estimate).
+Its detailed route is clean; the fifth ECO, which repairs the routed misses,
+had not ended its route when the record was written.
+
 ``cpr_lane_placed.png`` shows the placed lane of ``lane_est_index``: scan flops
 red, clock gates yellow, buffers blue, taps green, other logic grey, and the
 pins brown along the die's edges. ``cpr_top_placed.png`` shows the placed
@@ -104,4 +116,5 @@ top of ``top_place``, with the lanes and SRAMs as labelled boxes and the
 units' cells in their own colours. ``cpr_lane_routed.png`` (M2 to M5) and
 ``cpr_top_routed.png`` (M4 to M7, with the power grid) are drawn from the
 streamed GDS of ``lane_final`` and ``top_eco4`` by
-``flow/scripts/gds_picture.py``.
+``flow/scripts/gds_picture.py``, and ``cpr_top_rebuild_routed.png`` from a
+stream of ``top_rebuild``'s detailed route.

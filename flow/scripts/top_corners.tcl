@@ -108,13 +108,14 @@ proc read_eco_parasitics {} {
     utl::error FLW 171 "[ord::get_db_block] holds neither global routes nor an extraction for the ECO"
   }
   estimate_parasitics -global_routing
-  # After edits made through the database, the resizer's repairs stop with
+  # After edits made through the database, the resizer's commands stop with
   # EST-0104 (inconsistent parasitics state), even once the edits are routed
   # and the parasitics estimated again from the global routes; an estimate
   # from placement in between clears that state. Each repair therefore first
   # routes the stage's edits so far, estimates from placement and then from
   # the global routes, and opens a new incremental routing for the edits
-  # after it.
+  # after it. insert_buffer and replace_cell, which a stage may call many
+  # times, do the same only when they stop so, before they change anything.
   foreach command { repair_design repair_timing } {
     rename ::$command ::eco_resizer_$command
     proc ::$command { args } [format {
@@ -123,6 +124,22 @@ proc read_eco_parasitics {} {
       estimate_parasitics -global_routing
       ::eco_resizer_%s {*}$args
       global_route -start_incremental
+    } $command]
+  }
+  foreach command { insert_buffer replace_cell } {
+    rename ::$command ::eco_resizer_$command
+    proc ::$command { args } [format {
+      if { [catch { ::eco_resizer_%1$s {*}$args } message options] } {
+        if { ![string match "*EST-0104*" $message] } {
+          return -options $options $message
+        }
+        utl::info FLW 173 "%1$s: parasitics estimated again after the stage's database edits"
+        global_route -end_incremental
+        estimate_parasitics -placement
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+        ::eco_resizer_%1$s {*}$args
+      }
     } $command]
   }
 }
