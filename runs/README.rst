@@ -107,7 +107,7 @@ files: the lane comes out the same and passes its signoff run again, and
 the top runs the new stage chain that routes once, with the four first ECO
 stages on the global routes (their row gives the last stage's own estimate).
 Its detailed route is clean; the fifth ECO, which repairs the routed misses,
-had not ended its route when the record was written.
+was stopped in its route.
 
 ``cpr_lane_placed.png`` shows the placed lane of ``lane_est_index``: scan flops
 red, clock gates yellow, buffers blue, taps green, other logic grey, and the

@@ -160,7 +160,8 @@ hold repair at the 5 ps margin then added 275 hold buffers (20.05 um2) for
 221 endpoints, which brings the top's hold buffers to about 455 um2 (over
 8.6% of its cell area, from the stage's own count; not read by
 ``checks/hold_buffers.py``). Its detailed route of the 576 changed nets
-had not ended when this record was written.
+was stopped in its first pass, to leave the machine to a CI run before the
+session ended; the stage runs again from its start.
 
 Not run
 =======
