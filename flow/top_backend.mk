@@ -250,7 +250,8 @@ detail-route-top: eco4-top
 	$(call top_backend_stage,5_6_detail_route,top_detail_route.tcl,$(TOP)/5_5_eco4.odb,$(TOP_DETAIL_SETTINGS),5_5_eco4,$(LANE_FINAL_LIBS))
 	@grep -E "Number of violations" $(TOP)/logs/5_6_detail_route.log | tail -n 1
 
-# Fifth ECO (top_eco5.tcl): hold on the detailed-routed top's extracted wires
+# Fifth ECO (top_eco5.tcl): slew, setup and hold on the detailed route's
+# extracted wires, routed with the sixth ECO
 TOP_ECO5_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
                     DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_ECO5_HOLD_MARGIN TOP_THREADS \
                     TOP_ECO_SLEW_MARGIN TOP_ECO5_SETUP_MARGIN TOP_SETUP_PASSES
@@ -270,10 +271,11 @@ eco5-top: private TOP_THREADS = 14
 .PHONY: eco5-top
 eco5-top: detail-route-top
 	$(call top_extract_stage,5_7_extract,5_6_detail_route)
-	$(call top_eco_stage,5_8_eco5,top_eco5.tcl,5_6_detail_route,$(TOP_ECO5_SETTINGS),$(TOP)/5_7_extract.spef,FLW-024[1-5])
+	$(call top_eco_stage,5_8_eco5,top_eco5.tcl,5_6_detail_route,$(TOP_ECO5_SETTINGS),$(TOP)/5_7_extract.spef,FLW-024[1-6])
 
 # Sixth ECO (top_eco6.tcl): clk_dsp port registers moved nearer the mean
-# arrival, and hold in shift mode, on the fifth ECO's routed wires
+# arrival, and hold in shift mode, on the detailed route's extraction with
+# the fifth ECO's changes, which it routes with its own
 export TOP_SHIFT_SDC     ?= $(abspath constraints/cpr_top.shift.sdc)
 TOP_ECO6_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
                     DONT_USE CELL_PAD_DETAIL TOP_ECO6_HOLD_MARGIN TOP_ECO6_SETUP_MARGIN TOP_THREADS \
@@ -306,8 +308,7 @@ eco6-top: private TOP_THREADS = 14
 
 .PHONY: eco6-top
 eco6-top: eco5-top
-	$(call top_extract_stage,5_9_extract,5_8_eco5)
-	$(call top_eco_stage,5_10_eco6,top_eco6.tcl,5_8_eco5,$(TOP_ECO6_SETTINGS),$(TOP)/5_9_extract.spef,FLW-025[1-4],$(TOP_SHIFT_SDC))
+	$(call top_eco_stage,5_10_eco6,top_eco6.tcl,5_8_eco5,$(TOP_ECO6_SETTINGS),$(TOP)/5_7_extract.spef,FLW-025[1-4],$(TOP)/stamps/5_8_eco5 $(TOP_SHIFT_SDC))
 	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_10_eco6.odb STAGE_OUTPUT=$(TOP)/5_11_fill.odb \
 	  $(STAGE) 5_11_fill $(TOP)/5_11_fill.odb $(TOP)/logs/5_11_fill.log \
 	  "$(TOP)/stamps/5_10_eco6 $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl

@@ -5,9 +5,9 @@
 # on the strength of estimated wires for the new leaf copies. Routed and
 # extracted, the copies behind the record gate clones' long root nets clock
 # those registers later, not earlier, and hold missed by up to 84 ps at SS
-# and 82 ps at FF on scan hops into them. This stage repairs hold on the
-# extracted wires alone, at a small margin, and routes again only the
-# changed nets.
+# and 82 ps at FF on scan hops into them. This stage repairs slew, setup
+# where it misses and hold on the extracted wires, at a small margin, and
+# leaves the changed nets to the sixth ECO's detailed route.
 # In the flow this stage follows the single detailed route, which comes
 # after the first four ECOs' edits on the global routes; the history above
 # is that of its first run, after the fourth ECO's own detailed route.
@@ -223,11 +223,11 @@ utl::info FLW 244 "[dict size $moved] cells new, resized or moved; wires of $rer
 
 global_route -end_incremental -congestion_report_file $::env(WORK_DIR)/reports/$name.congestion.rpt
 
-# ==============================================================================
-# Detailed routing of the changed nets
-# ==============================================================================
-
-eco_detailed_route $name
+# The changed nets keep their global routes, and the sixth ECO routes them
+# in detail with its own: a detailed route of the top takes 80 to 90
+# minutes, however few nets changed, since its first two passes cover the
+# whole die.
+utl::info FLW 246 "$name: changed nets routed with the sixth ECO's"
 
 set summary [open $::env(WORK_DIR)/reports/$name.summary w]
 puts $summary [format "%-22s %d" hold_buffers_added $hold_count]

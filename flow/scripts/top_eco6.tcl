@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# top_eco6.tcl: shift-mode hold repair on the fifth ECO's routed wires
+# top_eco6.tcl: port registers and shift-mode hold on extracted wires
 # -----------------------------------------------------------------------------
 # The fifth ECO's signoff run missed hold in shift mode at FF by 3.0 ps on
 # five crossings of the register port (u_regs/u_host config_hold into
@@ -14,7 +14,9 @@
 # logic gate of its worst launch path directly where that path lacks the
 # setup slack for the move), and a late one onto a nearby tap that arrives
 # nearer the mean; repairs hold on the extracted wires at a small margin;
-# and routes again only the changed nets. In the chain that routes once,
+# and routes its own and the fifth ECO's changed nets. Both read the
+# detailed route's extraction, in which the fifth ECO's new nets have no
+# parasitics. In the chain that routes once,
 # the reset port register u_reset.port_rst_n comes here more than 100 ps
 # early (runs/top_rebuild.rst), which the leaf move and the feeds are for.
 
