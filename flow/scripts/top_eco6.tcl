@@ -665,6 +665,54 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Neighbours of the changes
+# This stage's first detailed route stopped in its third pass with DRT-1231
+# (no access point) on the SE pin of an untouched register, as ECO routes
+# can beside new cells. The nets of every cell within 1 um across and 0.3 um
+# up or down of a cell that this stage or the fifth ECO added or moved lose
+# their wires too, so that the router reaches their pins afresh.
+set centres $moved
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" } {
+    foreach pin [$net getITerms] {
+      dict set centres [[$pin getInst] getName] 1
+    }
+  }
+}
+set reach_x $dbu
+set reach_y [expr { round(0.3 * $dbu) }]
+set bin     [expr { 5 * $dbu }]
+set bins    [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins "[expr { [$box xMin] / $bin }],[expr { [$box yMin] / $bin }]" $inst
+}
+set neighbours [dict create]
+dict for {key unused} $centres {
+  set box [[$block findInst $key] getBBox]
+  set x0 [expr { [$box xMin] - $reach_x }]
+  set x1 [expr { [$box xMax] + $reach_x }]
+  set y0 [expr { [$box yMin] - $reach_y }]
+  set y1 [expr { [$box yMax] + $reach_y }]
+  for { set bx [expr { $x0 / $bin - 1 }] } { $bx <= $x1 / $bin } { incr bx } {
+    for { set by [expr { $y0 / $bin - 1 }] } { $by <= $y1 / $bin } { incr by } {
+      if { ![dict exists $bins "$bx,$by"] } {
+        continue
+      }
+      foreach inst [dict get $bins "$bx,$by"] {
+        set other [$inst getBBox]
+        if { [$other xMax] >= $x0 && [$other xMin] <= $x1 && [$other yMax] >= $y0 && [$other yMin] <= $y1 } {
+          dict set neighbours [$inst getName] 1
+        }
+      }
+    }
+  }
+}
+utl::info FLW 271 "[dict size $centres] cells added or moved here or in the fifth ECO, [dict size $neighbours] cells beside them"
+
 # repair_timing already drops the wires of the nets it splits.
 set rerouted 0
 set unrouted 0
@@ -676,7 +724,8 @@ foreach net [$block getNets] {
                       [dict get $before_nets [$net getName]] ne [net_pins $net] }]
   if { !$changed } {
     foreach pin [$net getITerms] {
-      if { [dict exists $moved [[$pin getInst] getName]] } {
+      set key [[$pin getInst] getName]
+      if { [dict exists $moved $key] || [dict exists $neighbours $key] } {
         set changed 1
         break
       }
