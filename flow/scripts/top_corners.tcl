@@ -102,6 +102,9 @@ proc read_eco_parasitics {} {
     foreach corner { slow fast } {
       read_spef -corner $corner $spef
     }
+    # New nets on extracted wires have no parasitics; each edit sets what
+    # it needs (feed_first_gate).
+    proc ::refresh_eco_parasitics {} {}
     return
   }
   if { ![grt::have_routes] } {
@@ -125,6 +128,12 @@ proc read_eco_parasitics {} {
       ::eco_resizer_%s {*}$args
       global_route -start_incremental
     } $command]
+  }
+  proc ::refresh_eco_parasitics {} {
+    global_route -end_incremental
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    global_route -start_incremental
   }
   foreach command { insert_buffer replace_cell } {
     rename ::$command ::eco_resizer_$command
@@ -174,4 +183,126 @@ proc eco_detailed_route { name } {
 # A stage's name, for its reports: its output's name without the suffix
 proc eco_stage_name {} {
   return [file rootname [file tail $::env(STAGE_OUTPUT)]]
+}
+
+# ------------------------------------------------------------------------------
+# Feeds for a register's first logic gate
+# ------------------------------------------------------------------------------
+# On the global routes of the rebuild (runs/top_rebuild.rst), the launch
+# path from u_reset.port_rst_n to the ingress stage gates' enables ran
+# through the deepest branch of the register's own fanout buffers (from the
+# middle of the west half down to the south edge, back to the west edge and
+# up to the enable's NAND gate) before the NAND fanned out to the gate
+# clones: about 390 ps of a 782 ps path. The resizer's setup repair left it,
+# and the earlier chain delayed the gates and clocked the register 159.5 ps
+# early, away from the port registers' mean. feed_first_gate walks a
+# register's worst launch path to the first input of a cell that is neither
+# a buffer nor an inverter, and where the path reaches it much later than
+# the earliest net of the same polarity on the path, drives that input from
+# a new buffer on that net, placed beside the net's driver. It returns 1
+# when it laid a feed. Each stage names its feeds PREFIX_N.
+
+proc path_pin_names { pin } {
+  set full [get_full_name $pin]
+  set cut  [string last / $full]
+  return [list [string range $full 0 [expr { $cut - 1 }]] [string range $full [expr { $cut + 1 }] end]]
+}
+
+# The feed's wire, from the net's driver to the gate, estimated from the
+# platform's signal wire per unit length at the slow corner (Elmore, the
+# wire alone): length (um), capacitance (F) and delay (ps).
+proc feed_wire_delay { driver_inst gate_pin } {
+  lassign [$driver_inst getLocation] x0 y0
+  lassign [[$gate_pin getInst] getLocation] x1 y1
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set length [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) * 1e-6 }]
+  set scene  [sta::find_scene slow]
+  set r [expr { [est::wire_signal_resistance $scene] * $length }]
+  set c [expr { [est::wire_signal_capacitance $scene] * $length }]
+  return [list [expr { $length * 1e6 }] $c [expr { $r * ($c / 2.0) * 1e12 }]]
+}
+
+# The feed buffer: strong enough to drive a long wire to one pin.
+set ::feed_buffer     BUFx12f_ASAP7_75t_SL
+set ::feed_counts     [dict create]
+set ::feed_wire_delay 0.0
+
+proc feed_count { prefix } {
+  return [expr { [dict exists $::feed_counts $prefix] ? [dict get $::feed_counts $prefix] : 0 }]
+}
+
+proc feed_first_gate { reg prefix } {
+  set block [ord::get_db_block]
+  set paths [find_timing_paths -path_delay max -from [get_cells $reg] -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    return 0
+  }
+  set parity   0
+  set earliest [dict create]
+  set gate_pin ""
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_property $point pin]
+    if { [$pin is_top_level_port] } {
+      break
+    }
+    lassign [path_pin_names $pin] inst_name pin_name
+    set inst   [$block findInst $inst_name]
+    set master [[$inst getMaster] getName]
+    if { [get_property $pin direction] eq "output" } {
+      if { $inst_name eq $reg } {
+        set parity [expr { $pin_name eq "QN" ? 1 : 0 }]
+      } elseif { [string match INV* $master] } {
+        set parity [expr { 1 - $parity }]
+      }
+      if { ![dict exists $earliest $parity] } {
+        dict set earliest $parity [list [[$inst findITerm $pin_name] getNet] $inst \
+                                     [get_property $point arrival]]
+      }
+      continue
+    }
+    if { $inst_name eq $reg || [regexp {^(BUF|INV)} $master] } {
+      continue
+    }
+    set gate_pin     [$inst findITerm $pin_name]
+    set gate_arrival [get_property $point arrival]
+    break
+  }
+  if { $gate_pin eq "" || ![dict exists $earliest $parity] } {
+    return 0
+  }
+  lassign [dict get $earliest $parity] source driver source_arrival
+  if { [$gate_pin getNet] eq $source } {
+    return 0
+  }
+  set gate_name "[[$gate_pin getInst] getName]/[[$gate_pin getMTerm] getName]"
+  lassign [feed_wire_delay $driver $gate_pin] length cap wire_delay
+  # A feed pays its buffer (about 20 ps at SS) and the wire; it is laid only
+  # where the branch costs clearly more.
+  if { $gate_arrival - $source_arrival < $wire_delay + 100.0 } {
+    utl::info FLW 174 [format "%s: first gate %s %.1f ps after %s, no feed (wire %.0f um, %.1f ps)" \
+      $reg $gate_name [expr { $gate_arrival - $source_arrival }] [$source getName] $length $wire_delay]
+    return 0
+  }
+  set index    [feed_count $prefix]
+  set master   [[ord::get_db] findMaster $::feed_buffer]
+  set feed     [odb::dbInst_create $block $master ${prefix}_$index]
+  set feed_net [odb::dbNet_create $block ${prefix}_${index}_net]
+  lassign [$driver getLocation] x y
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  [$feed findITerm A] connect $source
+  $gate_pin disconnect
+  $gate_pin connect $feed_net
+  [$feed findITerm Y] connect $feed_net
+  # On extracted wires the new net has no parasitics: its wire's
+  # capacitance stands as its load, and its delay is kept in hand by the
+  # caller. On the global routes the next repair estimates it from them.
+  if { [info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne "" } {
+    set_load [expr { $cap * 1e15 }] [get_nets [$feed_net getName]]
+  }
+  set ::feed_wire_delay [expr { max($::feed_wire_delay, $wire_delay) }]
+  utl::info FLW 175 [format "%s: first gate %s fed by %s_%d from %s (%.1f ps after it on the path; feed wire %.0f um, about %.1f ps)" \
+    $reg $gate_name $prefix $index [$source getName] [expr { $gate_arrival - $source_arrival }] $length $wire_delay]
+  dict set ::feed_counts $prefix [expr { $index + 1 }]
+  return 1
 }

@@ -520,8 +520,36 @@ report_state "slew repaired"
 repair_timing -setup -setup_margin $::env(TOP_ECO2_SETUP_MARGIN) -max_passes $::env(TOP_SETUP_PASSES) -verbose
 report_state "setup repaired"
 
-# A clock gate whose enable still misses after the repair is clocked later, one buffer at a
-# time ahead of its clock pin; its registers launch later by as much.
+# A register that launches a failing clock gate enable through a long
+# branch of its own fanout buffers gets a feed for the path's first logic
+# gate (feed_first_gate, top_corners.tcl), up to three a register, so that
+# neither the gate nor the register's clock has to move for it.
+set feed_regs [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+  set start [get_property $path startpoint]
+  if { ![string match ICG* [[$inst getMaster] getName]] || [$start is_top_level_port] } {
+    continue
+  }
+  dict set feed_regs [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName] 1
+}
+foreach reg [dict keys $feed_regs] {
+  for { set round 0 } { $round < 3 } { incr round } {
+    if { ![feed_first_gate $reg eco2_feed] } {
+      break
+    }
+  }
+}
+if { [feed_count eco2_feed] > 0 } {
+  refresh_eco_parasitics
+  report_state "gates fed"
+  repair_timing -setup -setup_margin $::env(TOP_ECO2_SETUP_MARGIN) -max_passes $::env(TOP_SETUP_PASSES) -verbose
+  report_state "setup repaired"
+}
+
+# A clock gate whose enable still misses after that is clocked later, one
+# buffer at a time ahead of its clock pin; its registers launch later by as
+# much.
 set gate_buffers 0
 for { set round 0 } { $round < 3 } { incr round } {
   set late_gates {}
@@ -628,6 +656,7 @@ set summary [open $::env(WORK_DIR)/reports/$name.summary w]
 puts $summary [format "%-22s %d" rails_joined       $joined]
 puts $summary [format "%-22s %d" port_skew_buffers  $skew_buffers]
 puts $summary [format "%-22s %d" gates_refed        $refed]
+puts $summary [format "%-22s %d" gate_feeds         [feed_count eco2_feed]]
 puts $summary [format "%-22s %d" gate_delay_buffers $gate_buffers]
 puts $summary [format "%-22s %d" cells_added        $added]
 puts $summary [format "%-22s %d" cells_resized      $resized]

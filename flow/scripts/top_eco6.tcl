@@ -249,116 +249,6 @@ proc func_setup_slack { args } {
 }
 
 # ------------------------------------------------------------------------------
-# Feeds for a register's first logic gate
-# ------------------------------------------------------------------------------
-# The third ECO clocked u_reset.port_rst_n from an earlier tree net to meet
-# the setup of the ingress stage gates' enables, which left it 131.2 ps ahead
-# of the clk_dsp mean (runs/top_rebuild.rst). Its launch path to those gates
-# ran through the deepest branch of its own fanout buffers (from the middle
-# of the west half down to the south edge, back to the west edge and up to
-# the enable's NAND gate) before the NAND fanned out to the gate clones. A
-# feed buffer from the earliest net of the same polarity on the path, next
-# to that net's driver, drives the path's first logic gate directly and
-# takes the branch out of the path; the register can then move to the mean.
-
-proc path_pin_names { pin } {
-  set full [get_full_name $pin]
-  set cut  [string last / $full]
-  return [list [string range $full 0 [expr { $cut - 1 }]] [string range $full [expr { $cut + 1 }] end]]
-}
-
-# The feed's wire is not in the extraction: its delay is estimated from the
-# platform's signal wire per unit length (Elmore, the wire alone), at the
-# slow corner, and its capacitance set as the net's load.
-proc feed_wire_delay { driver_inst gate_pin } {
-  lassign [$driver_inst getLocation] x0 y0
-  lassign [[$gate_pin getInst] getLocation] x1 y1
-  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
-  set length [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) * 1e-6 }]
-  set scene  [sta::find_scene slow]
-  set r [expr { [est::wire_signal_resistance $scene] * $length }]
-  set c [expr { [est::wire_signal_capacitance $scene] * $length }]
-  return [list [expr { $length * 1e6 }] $c [expr { $r * ($c / 2.0) * 1e12 }]]
-}
-
-# The feed buffer: strong enough to drive a long wire to one pin.
-set ::feed_buffer BUFx12f_ASAP7_75t_SL
-set ::feed_count  0
-set ::feed_wire_delay 0.0
-proc feed_first_gate { reg } {
-  set block [ord::get_db_block]
-  set paths [find_timing_paths -path_delay max -from [get_cells $reg] -group_path_count 1 -endpoint_path_count 1]
-  if { [llength $paths] == 0 } {
-    return 0
-  }
-  # Walk the worst launch path from the register's output to the first
-  # input of a cell that is neither a buffer nor an inverter, noting the
-  # earliest net of each polarity on the way.
-  set parity   0
-  set earliest [dict create]
-  set gate_pin ""
-  foreach point [get_property [lindex $paths 0] points] {
-    set pin [get_property $point pin]
-    if { [$pin is_top_level_port] } {
-      break
-    }
-    lassign [path_pin_names $pin] inst_name pin_name
-    set inst   [$block findInst $inst_name]
-    set master [[$inst getMaster] getName]
-    if { [get_property $pin direction] eq "output" } {
-      if { $inst_name eq $reg } {
-        set parity [expr { $pin_name eq "QN" ? 1 : 0 }]
-      } elseif { [string match INV* $master] } {
-        set parity [expr { 1 - $parity }]
-      }
-      if { ![dict exists $earliest $parity] } {
-        dict set earliest $parity [list [[$inst findITerm $pin_name] getNet] $inst \
-                                     [get_property $point arrival]]
-      }
-      continue
-    }
-    if { $inst_name eq $reg || [regexp {^(BUF|INV)} $master] } {
-      continue
-    }
-    set gate_pin     [$inst findITerm $pin_name]
-    set gate_arrival [get_property $point arrival]
-    break
-  }
-  if { $gate_pin eq "" || ![dict exists $earliest $parity] } {
-    return 0
-  }
-  lassign [dict get $earliest $parity] source driver source_arrival
-  if { [$gate_pin getNet] eq $source } {
-    return 0
-  }
-  set gate_name "[[$gate_pin getInst] getName]/[[$gate_pin getMTerm] getName]"
-  lassign [feed_wire_delay $driver $gate_pin] length cap wire_delay
-  # A feed pays its buffer (about 20 ps at SS) and the wire; it is laid only
-  # where the branch costs clearly more.
-  if { $gate_arrival - $source_arrival < $wire_delay + 100.0 } {
-    utl::info FLW 266 [format "%s: first gate %s %.1f ps after %s, no feed (wire %.0f um, %.1f ps)" \
-      $reg $gate_name [expr { $gate_arrival - $source_arrival }] [$source getName] $length $wire_delay]
-    return 0
-  }
-  set master [[ord::get_db] findMaster $::feed_buffer]
-  set feed     [odb::dbInst_create $block $master eco6_feed_$::feed_count]
-  set feed_net [odb::dbNet_create $block eco6_feed_${::feed_count}_net]
-  lassign [$driver getLocation] x y
-  $feed setLocation $x $y
-  $feed setPlacementStatus PLACED
-  [$feed findITerm A] connect $source
-  $gate_pin disconnect
-  $gate_pin connect $feed_net
-  [$feed findITerm Y] connect $feed_net
-  set_load [expr { $cap * 1e15 }] [get_nets [$feed_net getName]]
-  set ::feed_wire_delay [expr { max($::feed_wire_delay, $wire_delay) }]
-  utl::info FLW 267 [format "%s: first gate %s fed by eco6_feed_%d from %s (%.1f ps after it on the path; feed wire %.0f um, about %.1f ps)" \
-    $reg $gate_name $::feed_count [$source getName] [expr { $gate_arrival - $source_arrival }] $length $wire_delay]
-  incr ::feed_count
-  return 1
-}
-
-# ------------------------------------------------------------------------------
 # Leaf nets near the mean for a register far ahead of it
 # ------------------------------------------------------------------------------
 # A register more than three skew buffers ahead of the mean moves onto the
@@ -492,7 +382,7 @@ foreach reg $port_regs {
     set ::feed_wire_delay 0.0
     set launch_slack [func_setup_slack -from [get_cells $reg]]
     for { set round 0 } { $round < 3 && $launch_slack < $shift + $::env(TOP_ECO6_SETUP_MARGIN) } { incr round } {
-      if { ![feed_first_gate $reg] } {
+      if { ![feed_first_gate $reg eco6_feed] } {
         break
       }
       set launch_slack [expr { [func_setup_slack -from [get_cells $reg]] - $::feed_wire_delay }]
@@ -591,7 +481,7 @@ dict for {net_name regs} $late_groups {
     $rehung [[[$driver findITerm A] getNet] getName] [$driver getName] $leaf_delay $gain]
   incr rehung
 }
-utl::info FLW 263 "$delayed port registers delayed, $releafed moved to a leaf near the mean ($::feed_count first gates fed), $rehung buffers for late ones, $left left"
+utl::info FLW 263 "$delayed port registers delayed, $releafed moved to a leaf near the mean ([feed_count eco6_feed] first gates fed), $rehung buffers for late ones, $left left"
 # Registers left stand in the summary; sign-off judges the port skew.
 if { $left > 0 } {
   utl::warn FLW 264 "$left port registers lie more than $limit ps from the mean and could not be moved"
@@ -751,7 +641,7 @@ eco_detailed_route $name
 set summary [open $::env(WORK_DIR)/reports/$name.summary w]
 puts $summary [format "%-22s %d" port_regs_delayed  $delayed]
 puts $summary [format "%-22s %d" early_port_leaves  $releafed]
-puts $summary [format "%-22s %d" gate_feeds         $::feed_count]
+puts $summary [format "%-22s %d" gate_feeds         [feed_count eco6_feed]]
 puts $summary [format "%-22s %d" late_port_taps     $rehung]
 puts $summary [format "%-22s %d" port_regs_left     $left]
 puts $summary [format "%-22s %d" hold_buffers_added $hold_count]
