@@ -16,9 +16,10 @@
 # nearer the mean; repairs hold on the extracted wires at a small margin;
 # and routes its own and the fifth ECO's changed nets. Both read the
 # detailed route's extraction, in which the fifth ECO's new nets have no
-# parasitics. In the chain that routes once,
-# the reset port register u_reset.port_rst_n comes here more than 100 ps
-# early (runs/top_rebuild.rst), which the leaf move and the feeds are for.
+# parasitics. Before the second ECO fed the ingress gates' enables
+# (feed_first_gate), the reset port register u_reset.port_rst_n came here
+# more than 100 ps early (runs/top_eco6.rst), which the leaf move and the
+# feeds were for.
 
 source [file dirname [info script]]/top_corners.tcl
 source [file dirname [info script]]/top_clock_domains.tcl
