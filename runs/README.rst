@@ -67,6 +67,10 @@ Run                    Stage             WNS (ps)  TNS (ps)  Hold      Overflow 
 ``top_rebuild``        four ECOs on the  -3.1      -3.1      +8.0      -         0      5,250.8
                        global routes
 ``top_rebuild``        detailed route    -42.8     -42.8     -3.3      0         0      5,250.8
+``top_eco6``           fifth ECO         +23.3     0.0       +5.0      -         -      -
+                       (session)
+``top_eco6``           sixth ECO,        -         -         -         -         DRT-   -
+                       detailed route                                          1231
 =====================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -107,7 +111,13 @@ files: the lane comes out the same and passes its signoff run again, and
 the top runs the new stage chain that routes once, with the four first ECO
 stages on the global routes (their row gives the last stage's own estimate).
 Its detailed route is clean; the fifth ECO, which repairs the routed misses,
-was stopped in its route.
+was stopped in its route. ``top_eco6`` continues it: the fifth ECO's
+session figures on the extraction, then the sixth ECO, which feeds the
+reset port register's enable paths and moves it to the mean, but whose
+detailed route of both stages' changes stopped twice with DRT-1231 on one
+register's scan enable pin. It also holds the trial of the enable feed in
+the second ECO on the global routes, now part of the flow, and a reading of
+where the clock insertion goes.
 
 ``cpr_lane_placed.png`` shows the placed lane of ``lane_est_index``: scan flops
 red, clock gates yellow, buffers blue, taps green, other logic grey, and the
