@@ -137,7 +137,11 @@ region near the north edge, and was neither moved nor added; its SE pin is
 on ``net12767``, a 28-pin scan enable net driven by ``load_slew12766``
 (BUFx16f), which stands in the row above it and was there before the fifth
 ECO. The full detailed route (``5_6_detail_route``) routed the same pin
-without a fault. The cause was not found in this session. Destroying every
+without a fault. ``pin_access`` on the sixth ECO's edited database, saved
+just before its route in a session of its own, gives the SE pin one
+preferred access point, like the register's other pins, so the fault lies
+in the router's later pass rather than in pin access. Its cause was not
+found in this session. Destroying every
 wire and routing from the kept global routes is the remaining remedy from
 the tool notes, at the cost of a full detailed route (110 minutes).
 
