@@ -69,8 +69,8 @@ Run                    Stage             WNS (ps)  TNS (ps)  Hold      Overflow 
 ``top_rebuild``        detailed route    -42.8     -42.8     -3.3      0         0      5,250.8
 ``top_eco6``           fifth ECO         +23.3     0.0       +5.0      -         -      -
                        (session)
-``top_eco6``           sixth ECO,        -         -         -         -         DRT-   -
-                       detailed route                                          1231
+``top_eco6``           sixth ECO, route  -         -         -         -         -      -
+                       stopped
 =====================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in

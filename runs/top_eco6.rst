@@ -153,7 +153,9 @@ enables first miss. It was tried on a copy of this run's global-routed
 database, in a build folder of its own, with the four ECO stages on the
 global routes (``make eco4-top``, on the scripts of commit 35c1e71). It is
 now the flow's second ECO, so the next rebuild runs every stage from the
-second ECO on again:
+second ECO on again. The hold-buffer shares are from
+``checks/hold_buffers.py`` on each chain's fourth ECO database.
+
 
 ==========================  ==================  ==================
 Figure (GR estimate, SS)    This chain          Feed in the second
@@ -172,7 +174,6 @@ setup / hold
 Port registers delayed by   59                  35
 the fourth ECO
 Top hold buffers            8.29%               7.47%
-(``checks/hold_buffers.py``)
 ==========================  ==================  ==================
 
 Clock insertion
@@ -191,7 +192,7 @@ Port, clock mux and its buffer                          54.5 ps
 Wire to the tree's first repeater (``wire12961``)       89.3 ps
 15 delay buffers on the register tree's trunk           312.4 ps
 (``delaybuf_105`` to ``_119``)
-Root buffer and seven levels of the register tree      257.5 ps
+Root buffer and seven levels of the register tree       257.5 ps
 ======================================================  ========
 
 The tree builder added those delay buffers to match the gated tree, whose
