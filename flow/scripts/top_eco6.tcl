@@ -634,6 +634,138 @@ utl::info FLW 254 "[dict size $moved] cells new, resized or moved; wires of $rer
 global_route -end_incremental -congestion_report_file $::env(WORK_DIR)/reports/$name.congestion.rpt
 
 # ==============================================================================
+# Wires that meet a long pin bar away from its access point
+# ==============================================================================
+
+# Both detailed routes of this stage on the earlier chain stopped in the
+# router's third pass with DRT-1231 (no access point) on the SE pin of an
+# untouched scan register (runs/top_eco6.rst). That pin is an M2 bar
+# 1.02 um long. The detailed route had left the net's VIA23 on the bar at
+# its east end, 0.97 um from the pin's preferred access point at its west
+# end and in another gcell. The router's later passes take a pin into a
+# worker when one of its net's vias inside the worker's box lands on the
+# pin, but then look for the pin's access points inside that box alone. A
+# worker whose edge falls between the via and every access point therefore
+# stops the route. Worker boxes are made of whole gcells. The pin's access
+# points include the preferred one, so a via in the same gcell as the
+# preferred access point is always in the same box as it. The stage removes
+# the wires of every net whose via lands on a pin bar longer than a gcell in
+# a gcell other than the bar's preferred access point, and the detailed
+# route routes those nets from their global routes. On the earlier chain's
+# edited database this came to 127 nets: 126 scan-enable nets, which are
+# held in func and in shift have a 4,000 ps input budget, and one
+# three-pin data net (u_spine/_1663_). A clock net keeps its wires, with a
+# warning.
+pin_access
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set gcell_size [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
+proc gcell_index { lines value } {
+  set lo 0
+  set hi [expr { [llength $lines] - 1 }]
+  while { $lo < $hi } {
+    set mid [expr { ($lo + $hi + 1) / 2 }]
+    if { [lindex $lines $mid] <= $value } {
+      set lo $mid
+    } else {
+      set hi [expr { $mid - 1 }]
+    }
+  }
+  return $lo
+}
+# Master pins with a bar longer than a gcell on a layer that the router's
+# wires also run on, where a wire can overlap the pin and turn up from it
+# anywhere along it (an M1 pin is reached only by a via at an access point)
+set min_level [[[ord::get_db_tech] findLayer $::env(TOP_MIN_ROUTING_LAYER)] getRoutingLevel]
+set long_bars [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] in { POWER GROUND } } {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if { $layer eq "NULL" || [$layer getType] ne "ROUTING"
+               || [$layer getRoutingLevel] < $min_level } {
+            continue
+          }
+          set length [expr { max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) }]
+          if { $length > $gcell_size } {
+            dict set long_bars $mterm [$layer getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+set bar_nets [dict create]
+set bar_vias 0
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    set mterm [$pin getMTerm]
+    set net [$pin getNet]
+    if { ![dict exists $long_bars $mterm] || $net eq "NULL" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    # Access points are kept in the placed cell's orientation, from its
+    # lower left corner.
+    lassign [$inst getLocation] origin_x origin_y
+    set box [$pin getBBox]
+    set access {}
+    foreach point [$pin getPrefAccessPoints] {
+      lassign [$point getPoint] ap_x ap_y
+      set ap_x [expr { $origin_x + $ap_x }]
+      set ap_y [expr { $origin_y + $ap_y }]
+      # An access point lies on its pin: one outside the pin's box means the
+      # points are read in the wrong frame.
+      if { $ap_x < [$box xMin] || $ap_x > [$box xMax] || $ap_y < [$box yMin] || $ap_y > [$box yMax] } {
+        utl::error FLW 273 "[$inst getName]/[$mterm getName]: access point ($ap_x $ap_y) outside the pin"
+      }
+      lappend access [list [gcell_index $grid_x $ap_x] [gcell_index $grid_y $ap_y]]
+    }
+    if { [llength $access] == 0 } {
+      utl::error FLW 274 "[$inst getName]/[$mterm getName] has no preferred access point"
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while { 1 } {
+      set op [$decoder next]
+      if { $op == $odb::dbWireDecoder_END_DECODE } {
+        break
+      }
+      if { $op != $odb::dbWireDecoder_TECH_VIA } {
+        continue
+      }
+      set bottom [[[$decoder getTechVia] getBottomLayer] getName]
+      if { ![dict exists $long_bars $mterm $bottom] } {
+        continue
+      }
+      lassign [$decoder getPoint] via_x via_y
+      if { $via_x < [$box xMin] || $via_x > [$box xMax] || $via_y < [$box yMin] || $via_y > [$box yMax] } {
+        continue
+      }
+      set cell [list [gcell_index $grid_x $via_x] [gcell_index $grid_y $via_y]]
+      if { [lsearch -exact $access $cell] < 0 } {
+        incr bar_vias
+        dict set bar_nets [$net getName] $net
+      }
+    }
+  }
+}
+dict for { net_name net } $bar_nets {
+  if { [$net getSigType] eq "CLOCK" } {
+    utl::warn FLW 275 "clock net $net_name meets a long pin bar away from its access point; its wires stay"
+    dict unset bar_nets $net_name
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 272 "[dict size $bar_nets] nets with $bar_vias vias on long pin bars away from their access points, wires removed"
+
+# ==============================================================================
 # Detailed routing of the changed nets
 # ==============================================================================
 
@@ -649,6 +781,7 @@ puts $summary [format "%-22s %d" hold_buffers_added $hold_count]
 puts $summary [format "%-22s %d" cells_added        $added]
 puts $summary [format "%-22s %d" cells_resized      $resized]
 puts $summary [format "%-22s %d" nets_rerouted      [expr { $rerouted + $unrouted }]]
+puts $summary [format "%-22s %d" bar_nets_rerouted  [dict size $bar_nets]]
 close $summary
 
 global_connect
