@@ -71,6 +71,11 @@ Run                    Stage             WNS (ps)  TNS (ps)  Hold      Overflow 
                        (session)
 ``top_eco6``           sixth ECO, route  -         -         -         -         -      -
                        stopped
+``top_chain_final``    fifth ECO         +8.7      0.0       +5.0      -         -      -
+                       (session)
+``top_chain_final``    sixth ECO,        +2.6      0.0       +7.4      0         0      5,241.8
+                       detailed route,
+                       signoff
 =====================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -117,7 +122,12 @@ reset port register's enable paths and moves it to the mean, but whose
 detailed route of both stages' changes stopped twice with DRT-1231 on one
 register's scan enable pin. It also holds the trial of the enable feed in
 the second ECO on the global routes, now part of the flow, and a reading of
-where the clock insertion goes.
+where the clock insertion goes. ``top_chain_final`` takes the new chain
+to a final top: the sixth ECO first removes the wires of nets that meet a
+long M2 pin bar away from its access point, and its detailed route ends
+clean without DRT-1231. Its signoff run passes port skew and setup, and
+misses hold at FF by 10.0 ps on egress output registers that the sixth ECO
+put behind clock delay buffers.
 
 ``cpr_lane_placed.png`` shows the placed lane of ``lane_est_index``: scan flops
 red, clock gates yellow, buffers blue, taps green, other logic grey, and the
@@ -125,6 +135,6 @@ pins brown along the die's edges. ``cpr_top_placed.png`` shows the placed
 top of ``top_place``, with the lanes and SRAMs as labelled boxes and the
 units' cells in their own colours. ``cpr_lane_routed.png`` (M2 to M5) and
 ``cpr_top_routed.png`` (M4 to M7, with the power grid) are drawn from the
-streamed GDS of ``lane_final`` and ``top_eco4`` by
+streamed GDS of ``lane_final`` and ``top_chain_final`` by
 ``flow/scripts/gds_picture.py``, and ``cpr_top_rebuild_routed.png`` from a
 stream of ``top_rebuild``'s detailed route.
