@@ -167,3 +167,45 @@ all 72 top chains (5,546 top scan flops and the lanes' chains through
 them) in 967 scan_clk cycles and passes, and its self-test's broken copy
 fails; ``tests/run_four_state.sh`` on the final lane and top netlists
 finds no unknown output sample in 300 clk_dsp cycles after reset.
+
+Signoff run
+===========
+
+``signoff run signoff/cpr_top.toml -j 12 --record`` (signoff 1.6d) on the
+final top, started after the pending list was set from a run of the timing
+groups alone (which passed port skew, so its row went). Its routing check
+was still running when this page was written, 2 h 30 min in, so the run
+has no verdict here and ``runs/signoff.csv`` was not renewed. The groups
+that had ended:
+
+================  ======  =========================================================
+Group             Result  Items, and what failed
+================  ======  =========================================================
+lock, size,       PASS    all items
+structure,
+design, bench,
+equiv,
+coverage, rtl,
+gatesim,
+mutants, grid,
+power,
+placement,
+macros, lvs,
+crossings, drc,
+parasitics,
+corners,
+exceptions,
+clocks,
+constrained,
+sdc
+ir                OPEN    VDD 3.50% at ``u_lane_6``, VSS 2.84% at ``u_lane_4``
+                          (the 'tool:' row; same figures as ``top_eco4.rst``)
+electrical        FAIL    slew at SS, func and shift: one pin,
+                          ``u_ingress/_3160_/Y``, 321 ps against 320 ps
+slack             OPEN    hold at FF, func and shift: -10.0 ps, 9 of 15,073 and
+                          9 of 20,754 endpoints (above); setup +2.6 ps at SS
+================  ======  =========================================================
+
+The slew miss was not traced; it is now a pending row. ``checks/ir_top_cells.py`` on this run's
+drop reads VSS 2.117% and VDD 1.839% at the top's own cells, worst beside
+SRAM 0 (364.0, 143.6 um), against 2%.
