@@ -309,16 +309,36 @@ eco6-top: private TOP_THREADS = 14
 .PHONY: eco6-top
 eco6-top: eco5-top
 	$(call top_eco_stage,5_10_eco6,top_eco6.tcl,5_8_eco5,$(TOP_ECO6_SETTINGS),$(TOP)/5_7_extract.spef,FLW-025[1-4],$(TOP)/stamps/5_8_eco5 $(TOP_SHIFT_SDC))
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_10_eco6.odb STAGE_OUTPUT=$(TOP)/5_11_fill.odb \
-	  $(STAGE) 5_11_fill $(TOP)/5_11_fill.odb $(TOP)/logs/5_11_fill.log \
-	  "$(TOP)/stamps/5_10_eco6 $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
+
+# Seventh ECO (top_eco7.tcl): slew, setup and hold on the sixth ECO's own
+# extraction, func and shift hold together, with its own detailed route
+TOP_ECO7_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
+                    DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_ECO7_HOLD_MARGIN TOP_ECO7_SETUP_MARGIN \
+                    TOP_ECO_SLEW_MARGIN TOP_SETUP_PASSES TOP_THREADS
+# Hold margin (ps): the final reports read the sixth ECO's result as
+# sign-off did (-10.0 ps at FF on the same endpoint), so the margin covers
+# the new buffers' own wires, which the session cannot see.
+export TOP_ECO7_HOLD_MARGIN  = 4
+# Setup is repaired only where it reads under this (ps); the sixth ECO's
+# result read +2.6 ps at SS.
+export TOP_ECO7_SETUP_MARGIN = 0
+
+eco7-top: private TOP_THREADS = 11
+
+.PHONY: eco7-top
+eco7-top: eco6-top
+	$(call top_extract_stage,5_11_extract,5_10_eco6)
+	$(call top_eco_stage,5_12_eco7,top_eco7.tcl,5_10_eco6,$(TOP_ECO7_SETTINGS),$(TOP)/5_11_extract.spef,FLW-02(7[6-9]|8[015789]),$(TOP)/stamps/5_10_eco6 $(SCRIPTS)/top_eco_route.tcl)
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_12_eco7.odb STAGE_OUTPUT=$(TOP)/5_13_fill.odb \
+	  $(STAGE) 5_13_fill $(TOP)/5_13_fill.odb $(TOP)/logs/5_13_fill.log \
+	  "$(TOP)/stamps/5_12_eco7 $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
 
 # The SRAM model has no layout: its cells stay empty in the stream.
 .PHONY: final-top
-final-top: eco6-top final-lane
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_11_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
+final-top: eco7-top final-lane
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_13_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
 	  $(STAGE) 6_final $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
-	  "$(TOP)/stamps/5_11_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
+	  "$(TOP)/stamps/5_13_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
 	@$(TOP_ENV) STAGE_KEY="" GDS_ALLOW_EMPTY="fakeregfile_128x64" $(STAGE) 6_gds $(TOP)/6_final.gds $(TOP)/logs/6_gds.log \
 	  "$(TOP)/stamps/6_final $(LANE)/stamps/6_gds $(SCRIPTS)/stream_gds.sh" -- \
 	  $(SCRIPTS)/stream_gds.sh cpr_top $(TOP)/6_final.def $(TOP)/6_final.gds \

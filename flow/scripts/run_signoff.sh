@@ -8,6 +8,7 @@ cd "$(dirname "$0")/../.."
 logs=build/signoff_logs
 rm -rf "$logs"
 mkdir -p "$logs"
+# Each level's figures go to runs/signoff.csv (--record).
 jobs=${SIGNOFF_JOBS:-8}
 # The lane's run shares the machine with the top's build
 lane_jobs=${SIGNOFF_LANE_JOBS:-4}
@@ -47,7 +48,7 @@ if [ $failed -ne 0 ]; then
   exit 1
 fi
 lane_start=$SECONDS
-signoff run signoff/cpr_lane.toml -j "$lane_jobs" > "$logs/signoff_lane.log" 2>&1 &
+signoff run signoff/cpr_lane.toml -j "$lane_jobs" --record > "$logs/signoff_lane.log" 2>&1 &
 lane_pid=$!
 failed_before=$failed
 step build make final-top
@@ -72,7 +73,7 @@ fi
 # Sign-off of the top
 # ==============================================================================
 
-step signoff_top  signoff run signoff/cpr_top.toml -j "$jobs"
+step signoff_top  signoff run signoff/cpr_top.toml -j "$jobs" --record
 
 # ==============================================================================
 # Own checks

@@ -1,0 +1,197 @@
+# -----------------------------------------------------------------------------
+# top_eco7.tcl: slew, setup and hold on the sixth ECO's extracted wires
+# -----------------------------------------------------------------------------
+# The sixth ECO read hold in shift mode at +3.1 ps after its repair, on the
+# detailed route's extraction, in which its own new nets (the port
+# registers' clock delay buffers, the late registers' tap, its hold
+# buffers) had no parasitics and its re-routed nets kept their old ones.
+# Routed and extracted, the final top read hold -10.0 ps at FF in func and
+# shift on 9 endpoints, the worst five u_egress dm_data registers behind
+# its delay buffers, and one pin 1 ps over the slew limit at SS
+# (runs/top_chain_final.rst). This stage reads the sixth ECO's routed
+# result with its own extraction, repairs slew where a pin misses, setup
+# where it falls under the margin and hold at a small margin, places the
+# new cells alone and routes the changed nets.
+# Constraints are func's, with the hold checks between hclk and clk_dsp
+# kept and scan_en timed, as in the fifth ECO: hold is then read on every
+# path that func or shift times, and the hold repair's setup guard reads
+# func setup. (The sixth ECO read the shift constraints, whose setup is
+# at the scan clock's period.)
+
+source [file dirname [info script]]/top_corners.tcl
+source [file dirname [info script]]/top_clock_domains.tcl
+source [file dirname [info script]]/top_eco_route.tcl
+
+read_corner_libraries { slow fast }
+read_db $::env(STAGE_INPUT)
+set_top_wire_rc
+set ::clock_tree_built 1
+read_eco_parasitics
+
+set block [ord::get_db_block]
+set name  [eco_stage_name]
+
+eco_read_hold_constraints $name
+
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+set_routing_layers -clock  $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
+  $::env(ROUTE_ADJUSTMENT)
+
+proc report_state { label } {
+  set hold_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+                            -endpoint_path_count 1 -slack_max $::env(TOP_ECO7_HOLD_MARGIN)]]
+  utl::info FLW 276 [format "%-16s setup %8.1f ps  TNS %10.1f ps  hold %8.1f ps, %5d endpoints under the margin" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] $hold_ends]
+}
+
+# The worst hold endpoints at FF, for comparison with the final reports
+proc report_worst_hold { label count } {
+  set paths [find_timing_paths -path_delay min -corner fast \
+               -group_path_count $count -endpoint_path_count 1]
+  foreach path $paths {
+    # The property is in the constraints' unit (ps).
+    utl::info FLW 285 [format "%-16s FF hold %7.1f ps into %s" $label \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+eco_snapshot
+report_state "routed"
+report_worst_hold "routed" 12
+global_route -start_incremental
+
+# ==============================================================================
+# 1. Slew and setup where they miss
+# ==============================================================================
+
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+if { $slew_misses + $cap_misses > 0 } {
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+}
+utl::info FLW 277 "$slew_misses slew and $cap_misses capacitance misses before repair, [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] after"
+# A driver still over the slew limit goes one drive strength up in its
+# own family, up to three steps while its pin stays over. The first run
+# of this stage left u_ingress/_3160_/Y (an INVx1 into a lane's beat_data
+# pin) at 321.0 ps against 320 ps after repair_design, whose own estimate
+# of the wire reads less than the extraction. A net that repair_design
+# split has no parasitics until it is routed and extracted.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  set pins [lsort -unique $pins]
+  if { [llength $pins] == 0 && [sta::max_slew_violation_count] > 0 } {
+    utl::error FLW 290 "[sta::max_slew_violation_count] slew misses, but no pin read from the report"
+  }
+  return $pins
+}
+set upsized 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set pins [slew_violators]
+  if { [llength $pins] == 0 } {
+    break
+  }
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if { $inst eq "NULL" } {
+      utl::error FLW 287 "$pin over the slew limit: no instance [file dirname $pin]"
+    }
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(.*x)(\d+)(_ASAP7_75t_\w+)$} $master -> stem size tail] } {
+      utl::warn FLW 288 "$pin over the slew limit: $master has no drive strength in its name, left"
+      continue
+    }
+    set bigger ""
+    foreach next { 2 3 4 5 6 8 } {
+      if { $next > $size && [[ord::get_db] findMaster $stem$next$tail] ne "NULL" } {
+        set bigger $stem$next$tail
+        break
+      }
+    }
+    if { $bigger eq "" } {
+      utl::warn FLW 288 "$pin over the slew limit: no larger $master, left"
+      continue
+    }
+    replace_cell [$inst getName] $bigger
+    utl::info FLW 289 "$pin over the slew limit: [$inst getName] $master to $bigger"
+    incr upsized
+  }
+}
+report_check_types -max_slew -max_capacitance -violators
+if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(TOP_ECO7_SETUP_MARGIN) } {
+  repair_timing -setup -setup_margin $::env(TOP_ECO7_SETUP_MARGIN) -max_passes $::env(TOP_SETUP_PASSES) -verbose
+}
+report_state "slew, setup"
+
+# ==============================================================================
+# 2. Hold at a small margin
+# ==============================================================================
+
+repair_timing -hold -hold_margin $::env(TOP_ECO7_HOLD_MARGIN) -verbose
+report_state "hold repaired"
+report_worst_hold "hold repaired" 5
+lassign [eco_hold_buffers] hold_count hold_area
+utl::info FLW 278 [format "%d hold buffers added, %.2f um2" $hold_count $hold_area]
+
+# ==============================================================================
+# 3. Legal placement of new and resized cells alone
+# ==============================================================================
+
+lassign [eco_place_new_cells $::env(CELL_PAD_DETAIL)] added resized held
+utl::info FLW 279 "$added cells added and $resized resized; $held held in place"
+
+# ==============================================================================
+# 4. Nets to route again
+# ==============================================================================
+
+# As in the sixth ECO, the nets of every cell within 1 um across and 0.3 um
+# up or down of a new, resized or moved cell, or of a cell on a net that
+# the repairs left without wires, lose their wires too, so that the router
+# reaches their pins afresh (DRT-1231 beside new cells).
+set moved   [eco_moved_cells]
+set centres $moved
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" } {
+    foreach pin [$net getITerms] {
+      dict set centres [[$pin getInst] getName] 1
+    }
+  }
+}
+set neighbours [eco_neighbours $centres 1.0 0.3]
+lassign [eco_unroute_changed $neighbours] rerouted unrouted
+utl::info FLW 280 "[dict size $moved] cells new, resized or moved, [dict size $neighbours] with the cells of unrouted nets and their neighbours; wires of $rerouted nets removed, $unrouted changed nets already without"
+
+global_route -end_incremental -congestion_report_file $::env(WORK_DIR)/reports/$name.congestion.rpt
+
+lassign [eco_unroute_bar_nets $::env(TOP_MIN_ROUTING_LAYER)] bar_nets bar_vias
+utl::info FLW 281 "$bar_nets nets with $bar_vias vias on long pin bars away from their access points, wires removed"
+
+# ==============================================================================
+# 5. Detailed routing of the changed nets
+# ==============================================================================
+
+eco_detailed_route $name
+
+set summary [open $::env(WORK_DIR)/reports/$name.summary w]
+puts $summary [format "%-22s %d" slew_misses_before $slew_misses]
+puts $summary [format "%-22s %d" drivers_upsized    $upsized]
+puts $summary [format "%-22s %d" hold_buffers_added $hold_count]
+puts $summary [format "%-22s %d" cells_added        $added]
+puts $summary [format "%-22s %d" cells_resized      $resized]
+puts $summary [format "%-22s %d" nets_rerouted      [expr { $rerouted + $unrouted }]]
+puts $summary [format "%-22s %d" bar_nets_rerouted  $bar_nets]
+close $summary
+
+global_connect
+write_db $::env(STAGE_OUTPUT)
