@@ -76,6 +76,16 @@ Run                    Stage             WNS (ps)  TNS (ps)  Hold      Overflow 
 ``top_chain_final``    sixth ECO,        +2.6      0.0       +7.4      0         0      5,241.8
                        detailed route,
                        signoff
+``top_eco7``           seventh ECO       +21.1     0.0       +4.0      -         -      -
+                       (session), route
+                       cut off
+``make_signoff``       lane detailed     0.0       0.0       +14.3     0         0      5,431.2
+                       route, signoff
+``make_signoff``       top global route  -135.2    -1,539.8  +1.0      0         -      4,997.7
+``make_signoff``       fifth ECO         +17.0     0.0       +5.1      -         -      -
+                       (session)
+``make_signoff``       seventh ECO       +16.6     0.0       +4.1      -         -      -
+                       (session)
 =====================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
