@@ -86,6 +86,9 @@ Run                    Stage             WNS (ps)  TNS (ps)  Hold      Overflow 
                        (session)
 ``make_signoff``       seventh ECO       +16.6     0.0       +4.1      -         -      -
                        (session)
+``make_signoff``       seventh ECO,      +17.0     0.0       +14.8     0         0      -
+                       detailed route,
+                       final reports
 =====================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -145,6 +148,7 @@ pins brown along the die's edges. ``cpr_top_placed.png`` shows the placed
 top of ``top_place``, with the lanes and SRAMs as labelled boxes and the
 units' cells in their own colours. ``cpr_lane_routed.png`` (M2 to M5) and
 ``cpr_top_routed.png`` (M4 to M7, with the power grid) are drawn from the
-streamed GDS of ``lane_final`` and ``top_chain_final`` by
+streamed GDS of ``lane_final`` and ``make_signoff`` (the seventh ECO's
+final top, drawn with ``--layers "M4 M5 M6 M7"``) by
 ``flow/scripts/gds_picture.py``, and ``cpr_top_rebuild_routed.png`` from a
 stream of ``top_rebuild``'s detailed route.

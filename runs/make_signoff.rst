@@ -9,8 +9,8 @@ The build folder of the earlier runs was lost with its machine
 (``top_eco7.rst``). On a new machine of the same kind, ``make signoff`` ran
 as one command from an empty build folder at commit 43505f6: the lane to its
 views, the lane's signoff run (four jobs) beside the top's build, then the
-top through every stage of ``make final-top``. The run was stopped before
-the top's signoff run and the project's own checks, at the session's end;
+top through every stage of ``make final-top`` to its GDS. The run was stopped
+in the top's signoff run, before the project's own checks, at the session's end;
 this page gives what it had reached. The stage times are the flow's own
 ("done in"), with the threads that each stage pins (eight for the lane's
 stages, four to fourteen for the top's).
@@ -99,7 +99,7 @@ Stage                    Time      Figures
                                    after the first four passes, none after the
                                    fifth
 ``5_11_extract``         18 s
-``5_12_eco7``            -         on the extraction setup +16.6 ps at SS and hold
+``5_12_eco7``            2,600 s   on the extraction setup +16.6 ps at SS and hold
                                    -7.8 ps at FF, 37 endpoints under the 4 ps
                                    margin; the worst again ``u_egress``
                                    ``dm_data[175]`` (-7.8 ps), ``[233]`` (-3.0
@@ -108,17 +108,42 @@ Stage                    Time      Figures
                                    buffers (2.62 um2); wires of 1,086 nets
                                    removed (698 cells with their neighbours), 77
                                    changed nets without wires, the pin bar guard
-                                   236 nets with 3,338 vias; 2,404 violations
-                                   after the router's first pass (16 minutes);
-                                   stopped in its second pass
+                                   236 nets with 3,338 vias; 2,404, 619, 588 and
+                                   2 violations after the first four passes,
+                                   none after the fifth
+``5_13_fill``,           344 s     fill 34 s, final 65 s, GDS 40 s, reports 205 s
+``6_final``, ``6_gds``,
+``6_final_reports``
 =======================  ========  ===============================================
+
+Final top, the flow's reports
+=============================
+
+The flow's corner reports of the final top (``6_final_reports``, func
+constraints, the final extraction), after 9,011 s of the top's build:
+
+=======================  ==============  ==============
+Figure                   SS              FF
+=======================  ==============  ==============
+Setup slack, TNS         +17.0 ps, 0     +174.0 ps, 0
+Hold slack               +14.8 ps        +2.4 ps
+Latest top flop clock    655.5 ps        475.6 ps
+Latest lane flop clock   684.6 ps        509.1 ps
+clk_dsp skew             164.9 ps        140.8 ps
+=======================  ==============  ==============
+
+Hold at FF is met in the flow's func report, where ``top_chain_final.rst``
+read -10.0 ps; shift mode and the signoff run's own timing were not read
+on this top. The clock insertion (684.6 ps) and skew (164.9 ps) miss their
+limits by more than on the earlier final top (666.2 and 154.3 ps in the
+flat check there; the figures here are the flow report's, not the flat
+check's).
 
 Not run
 =======
 
-The run was stopped in the seventh ECO's detailed route, at the end of the
-working session, so none of these ran: the seventh ECO's result, fill, the
-final top and its GDS and reports, the top's signoff run, and the
+The top's signoff run had just started when the run was stopped at the end
+of the working session, so none of these ran: the top's signoff run, and the
 project's own checks (flat timing, hold buffers, SLVT share, outline and
 channels, loop latency, scan shift of both final netlists, four-state
 simulation, the top's own IR drop). The pending rows stay those of the
