@@ -89,6 +89,9 @@ Run                    Stage             WNS (ps)  TNS (ps)  Hold      Overflow 
 ``make_signoff``       seventh ECO,      +17.0     0.0       +14.8     0         0      -
                        detailed route,
                        final reports
+``top_cts_trunk``      clock tree        -175.0    -12,773   +12.2     -         0      4,928.4
+                       (trial, leaf
+                       groups)
 =====================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -141,6 +144,13 @@ long M2 pin bar away from its access point, and its detailed route ends
 clean without DRT-1231. Its signoff run passes port skew and setup, and
 misses hold at FF by 10.0 ps on egress output registers that the sixth ECO
 put behind clock delay buffers.
+
+``top_cts_trunk`` traces the 15 delay buffers on the top's clock trunk to
+the tree builder's macro tree for the clones and its balancing to the latest
+clone, and tries the clones and groups of free registers as equal sinks of
+one tree. The latest flop comes down from 724 to 611 ps after repair, but
+the skew, the SRAM taps and setup on the clones' enables keep the change out
+of the flow for now.
 
 ``cpr_lane_placed.png`` shows the placed lane of ``lane_est_index``: scan flops
 red, clock gates yellow, buffers blue, taps green, other logic grey, and the
