@@ -17,82 +17,88 @@ routing overflow. The WNS
 column shows 0.0 where no endpoint fails; the runs' pages give the positive
 slack.
 
-=====================  ================  ========  ========  ========  ========  =====  ==========
-Run                    Stage             WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
-                                                             (ps)
-=====================  ================  ========  ========  ========  ========  =====  ==========
-``lane_synth``         synthesis         -         -         -         -         -      4,955.8
-``lane_place``         global placement  -9.1      -434.3    -         0.0000    -      -
-``lane_place``         detailed          -15.3     -419.8    +40.9     0.0000    0      5,255.2
-                       placement
-``lane_rst_north``     detailed          -29.4     -35.3     +41.0     0.0000    0      5,256.6
-                       placement
-``lane_rst_budget``    detailed          -21.5     -21.5     +40.9     0.0000    0      5,253.3
-                       placement
-``lane_est_index``     detailed          0.0       0.0       +40.8     0.0000    0      5,122.0
-                       placement
-``top_rst_west``       global placement  -161.2    -15,941   -         -         -      -
-``top_regions``        global placement  -339.9    -23,354   -         -         -      -
-                       (with regions)
-``top_place``          global placement  +21.2     0         -         -         -      -
-``top_place``          detailed          -1.6      -1.6      +26.3     -         0      4,273.5
-                       placement
-``lane_scan``          scan stitching    0.0       0.0       +40.3     -         0      5,179.1
-``lane_cts``           clock tree        0.0       0.0       +11.4     -         0      5,475.0
-``lane_route``         global route      0.0       0.0       +9.9      0         -      5,475.0
-``top_scan``           scan stitching    0.0       0.0       +32.8     -         0      4,383.5
-``top_cts``            clock tree        0.0       0.0       +8.1      -         0      5,325.2
-``top_route``          global route      -70.3     -1,410.4  -72.6     0         -      5,325.2
-``lane_final``         detailed route,   0.0       0.0       +14.5     0         0      5,431.2
-                       signoff
-``top_cts_clones``     clock tree        -43.7     -204.2    +14.1     -         0      4,977.5
-``top_final``          global route      -38.0     -186.9    -8.6      0         -      4,994.3
-                       (repaired)
-``top_final``          detailed route,   -15.9     -55.2     -48.4     0         0      4,994.3
-                       signoff
-``top_eco``            ECO, detailed     -22.2     -52.2     +0.9      0         0      5,088.0
-                       route, signoff
-``top_eco2``           second ECO,       -19.7     -36.2     +9.6      0         0      5,110.7
-                       detailed route
-``top_eco2``           third ECO,        +16.2     0.0       +17.3     0         0      5,123.1
-                       detailed route,
-                       signoff
-``top_eco4``           fourth ECO,       +15.7     0.0       -84.2     0         0      5,132.5
-                       detailed route
-``top_eco4``           fifth ECO,        +15.5     0.0       +6.8      0         0      5,137.4
-                       detailed route,
-                       signoff
-``top_rebuild``        global route      -166.8    -2,904.6  +8.5      0         -      4,996.0
-                       (repaired)
-``top_rebuild``        four ECOs on the  -3.1      -3.1      +8.0      -         0      5,250.8
-                       global routes
-``top_rebuild``        detailed route    -42.8     -42.8     -3.3      0         0      5,250.8
-``top_eco6``           fifth ECO         +23.3     0.0       +5.0      -         -      -
-                       (session)
-``top_eco6``           sixth ECO, route  -         -         -         -         -      -
-                       stopped
-``top_chain_final``    fifth ECO         +8.7      0.0       +5.0      -         -      -
-                       (session)
-``top_chain_final``    sixth ECO,        +2.6      0.0       +7.4      0         0      5,241.8
-                       detailed route,
-                       signoff
-``top_eco7``           seventh ECO       +21.1     0.0       +4.0      -         -      -
-                       (session), route
-                       cut off
-``make_signoff``       lane detailed     0.0       0.0       +14.3     0         0      5,431.2
-                       route, signoff
-``make_signoff``       top global route  -135.2    -1,539.8  +1.0      0         -      4,997.7
-``make_signoff``       fifth ECO         +17.0     0.0       +5.1      -         -      -
-                       (session)
-``make_signoff``       seventh ECO       +16.6     0.0       +4.1      -         -      -
-                       (session)
-``make_signoff``       seventh ECO,      +17.0     0.0       +14.8     0         0      -
-                       detailed route,
-                       final reports
-``top_cts_trunk``      clock tree        -175.0    -12,773   +12.2     -         0      4,928.4
-                       (trial, leaf
-                       groups)
-=====================  ================  ========  ========  ========  ========  =====  ==========
+======================  ================  ========  ========  ========  ========  =====  ==========
+Run                     Stage             WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
+                                                              (ps)
+======================  ================  ========  ========  ========  ========  =====  ==========
+``lane_synth``          synthesis         -         -         -         -         -      4,955.8
+``lane_place``          global placement  -9.1      -434.3    -         0.0000    -      -
+``lane_place``          detailed          -15.3     -419.8    +40.9     0.0000    0      5,255.2
+                        placement
+``lane_rst_north``      detailed          -29.4     -35.3     +41.0     0.0000    0      5,256.6
+                        placement
+``lane_rst_budget``     detailed          -21.5     -21.5     +40.9     0.0000    0      5,253.3
+                        placement
+``lane_est_index``      detailed          0.0       0.0       +40.8     0.0000    0      5,122.0
+                        placement
+``top_rst_west``        global placement  -161.2    -15,941   -         -         -      -
+``top_regions``         global placement  -339.9    -23,354   -         -         -      -
+                        (with regions)
+``top_place``           global placement  +21.2     0         -         -         -      -
+``top_place``           detailed          -1.6      -1.6      +26.3     -         0      4,273.5
+                        placement
+``lane_scan``           scan stitching    0.0       0.0       +40.3     -         0      5,179.1
+``lane_cts``            clock tree        0.0       0.0       +11.4     -         0      5,475.0
+``lane_route``          global route      0.0       0.0       +9.9      0         -      5,475.0
+``top_scan``            scan stitching    0.0       0.0       +32.8     -         0      4,383.5
+``top_cts``             clock tree        0.0       0.0       +8.1      -         0      5,325.2
+``top_route``           global route      -70.3     -1,410.4  -72.6     0         -      5,325.2
+``lane_final``          detailed route,   0.0       0.0       +14.5     0         0      5,431.2
+                        signoff
+``top_cts_clones``      clock tree        -43.7     -204.2    +14.1     -         0      4,977.5
+``top_final``           global route      -38.0     -186.9    -8.6      0         -      4,994.3
+                        (repaired)
+``top_final``           detailed route,   -15.9     -55.2     -48.4     0         0      4,994.3
+                        signoff
+``top_eco``             ECO, detailed     -22.2     -52.2     +0.9      0         0      5,088.0
+                        route, signoff
+``top_eco2``            second ECO,       -19.7     -36.2     +9.6      0         0      5,110.7
+                        detailed route
+``top_eco2``            third ECO,        +16.2     0.0       +17.3     0         0      5,123.1
+                        detailed route,
+                        signoff
+``top_eco4``            fourth ECO,       +15.7     0.0       -84.2     0         0      5,132.5
+                        detailed route
+``top_eco4``            fifth ECO,        +15.5     0.0       +6.8      0         0      5,137.4
+                        detailed route,
+                        signoff
+``top_rebuild``         global route      -166.8    -2,904.6  +8.5      0         -      4,996.0
+                        (repaired)
+``top_rebuild``         four ECOs on the  -3.1      -3.1      +8.0      -         0      5,250.8
+                        global routes
+``top_rebuild``         detailed route    -42.8     -42.8     -3.3      0         0      5,250.8
+``top_eco6``            fifth ECO         +23.3     0.0       +5.0      -         -      -
+                        (session)
+``top_eco6``            sixth ECO, route  -         -         -         -         -      -
+                        stopped
+``top_chain_final``     fifth ECO         +8.7      0.0       +5.0      -         -      -
+                        (session)
+``top_chain_final``     sixth ECO,        +2.6      0.0       +7.4      0         0      5,241.8
+                        detailed route,
+                        signoff
+``top_eco7``            seventh ECO       +21.1     0.0       +4.0      -         -      -
+                        (session), route
+                        cut off
+``make_signoff``        lane detailed     0.0       0.0       +14.3     0         0      5,431.2
+                        route, signoff
+``make_signoff``        top global route  -135.2    -1,539.8  +1.0      0         -      4,997.7
+``make_signoff``        fifth ECO         +17.0     0.0       +5.1      -         -      -
+                        (session)
+``make_signoff``        seventh ECO       +16.6     0.0       +4.1      -         -      -
+                        (session)
+``make_signoff``        seventh ECO,      +17.0     0.0       +14.8     0         0      -
+                        detailed route,
+                        final reports
+``make_signoff_rerun``  lane detailed     0.0       0.0       +14.5     0         0      5,431.2
+                        route, signoff
+``make_signoff_rerun``  top global route  -166.8    -2,904.6  +8.5      0         -      4,996.0
+``make_signoff_rerun``  seventh ECO       +21.1     0.0       +4.0      -         -      -
+                        (session), route
+                        cut off
+``top_cts_trunk``       clock tree        -175.0    -12,773   +12.2     -         0      4,928.4
+                        (trial, leaf
+                        groups)
+======================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
 ``lane_est_index``; placed, without its 1,502 taps, it has 37,283. Areas
@@ -144,6 +150,13 @@ long M2 pin bar away from its access point, and its detailed route ends
 clean without DRT-1231. Its signoff run passes port skew and setup, and
 misses hold at FF by 10.0 ps on egress output registers that the sixth ECO
 put behind clock delay buffers.
+
+``make_signoff_rerun``  is the second run of ``make signoff`` from an empty
+build folder, on a machine of the earlier kind. It repeats the lane of
+``lane_final`` and the top of ``top_rebuild``, ``top_chain_final`` and
+``top_eco7`` to the last digit, where ``make_signoff`` on a faster machine
+differed from the global route on, and was stopped in the seventh ECO's
+detailed route.
 
 ``top_cts_trunk`` traces the 15 delay buffers on the top's clock trunk to
 the tree builder's macro tree for the clones and its balancing to the latest
