@@ -98,6 +98,10 @@ Run                     Stage             WNS (ps)  TNS (ps)  Hold      Overflow
 ``top_cts_trunk``       clock tree        -175.0    -12,773   +12.2     -         0      4,928.4
                         (trial, leaf
                         groups)
+``top_cts_trunk``       fourth ECO on     +19.1     0.0       +12.7     0         -      4,983.4
+                        global routes
+                        (trial, last
+                        version)
 ======================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -161,9 +165,13 @@ detailed route.
 ``top_cts_trunk`` traces the 15 delay buffers on the top's clock trunk to
 the tree builder's macro tree for the clones and its balancing to the latest
 clone, and tries the clones and groups of free registers as equal sinks of
-one tree. The latest flop comes down from 724 to 611 ps after repair, but
-the skew, the SRAM taps and setup on the clones' enables keep the change out
-of the flow for now.
+one tree, with the lanes and SRAMs tapped through feed buffers on the
+tree's own pins and the clock mux buffers held in place. Through the fourth
+ECO on the global routes its last version reads 57.5 ps of spread against
+the main run's 136.8 ps and a latest flop of 603.6 ps against 726.4 ps,
+with setup and hold met there. It stays out of the flow until the leaves'
+clock slew and the last 3.6 ps of insertion are repaired and it has been
+routed and signed off.
 
 ``cpr_lane_placed.png`` shows the placed lane of ``lane_est_index``: scan flops
 red, clock gates yellow, buffers blue, taps green, other logic grey, and the
