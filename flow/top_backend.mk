@@ -7,6 +7,7 @@ TOP_CTS_SETTINGS    = DONT_USE CELL_PAD_DETAIL CTS_ROOT_BUFFER CTS_BUFFERS CTS_C
                       CTS_CLUSTER_DIAMETER TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SETUP_PASSES \
                       TOP_LANE_INSERTION_SLOW TOP_LANE_INSERTION_FAST TOP_SRAM_LEAD \
                       TOP_LANE_TAP_BUFFER TOP_SRAM_TAP_BUFFER TOP_GATE_MASTER TOP_GATE_SINKS \
+                      TOP_LEAF_BUFFER TOP_LEAF_CLUSTER_UM TOP_SKEW_BUFFER TOP_SKEW_BUFFER_DELAY \
                       TOP_THREADS
 TOP_ROUTE_SETTINGS  = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER \
                       ROUTE_ADJUSTMENT DONT_USE CELL_PAD_DETAIL TOP_SETUP_PASSES \
@@ -31,8 +32,15 @@ export TOP_LANE_TAP_BUFFER     = BUFx16f_ASAP7_75t_SL
 export TOP_SRAM_TAP_BUFFER     = BUFx4_ASAP7_75t_SL
 
 # Clock gates are cloned, one copy for each group of this many registers
-export TOP_GATE_MASTER         = ICGx4_ASAP7_75t_L
+# within a square of TOP_LEAF_CLUSTER_UM. The free registers are grouped
+# alike, each group behind a leaf buffer whose delay at SS is near the gate's.
+# A group of 24 registers in a 20 um square loads its driver with about
+# 25 fF. There ICGx4 in LVT gave up to 96.7 ps of clock-pin slew at SS on
+# the global routes; ICGx5 in SLVT has 57 ps to its 78 at that load (45 ps
+# of delay to 59), and BUFx4f in SLVT matches its delay.
+export TOP_GATE_MASTER         = ICGx5_ASAP7_75t_SL
 export TOP_GATE_SINKS          = 24
+export TOP_LEAF_BUFFER         = BUFx4f_ASAP7_75t_SL
 
 export TOP_SETUP_MARGIN        = 15
 export TOP_HOLD_MARGIN         = 10

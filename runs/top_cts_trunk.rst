@@ -15,9 +15,9 @@ after the lane and SRAM taps. The two candidates and the last version also
 ran whole, with both repairs, the FF hold session and the corner reports.
 The main run's ``4_2_cts`` is the baseline, and the first trial, the
 unchanged script, gave the same ``FLW-0154`` figures as its log. The last
-version stands in ``flow/trials/top_cts_groups.patch``, a change to
-``top_cts.tcl``, ``top_eco4.tcl`` and ``top_backend.mk`` that ``git apply``
-puts in place. The flow does not use it yet.
+version stood in ``flow/trials/top_cts_groups.patch`` (commit 3602532), a
+change to ``top_cts.tcl``, ``top_eco4.tcl`` and ``top_backend.mk``; with the
+leaf drivers of the section of that name it is now the flow's.
 
 The second candidate then ran through global route and the four ECO stages
 on the global routes (``5_1_global_route`` to ``5_5_eco4``) in the same
@@ -388,37 +388,119 @@ takes an ICG driver and connects a copy's inputs to the driver's own nets.
 The unchanged stage was not run. The other stages ran as they are, without
 errors.
 
+Leaf drivers
+============
+
+The leaves' slew was read against the flow's own target of 55 ps at SS
+(``TOP_LEAF_SLEW_LIMIT``). Signoff's limit is 60 ps at TT, and the
+Liberty tables give these drivers about two thirds of their SS slew at TT,
+so of the last version's 51 nets only the worst (96.7 ps at SS) is likely
+over signoff's limit. A group of 24 registers within a 20 um square loads
+its driver with about 25 fF. At that load and 40 ps of input slew the SS
+tables give:
+
+=========================  ==========  ==========  ==========
+Driver                     Slew, SS    Slew, TT    Delay, SS
+=========================  ==========  ==========  ==========
+``ICGx4_ASAP7_75t_L``      77.8 ps     50.9 ps     58.5 ps
+``ICGx5_ASAP7_75t_SL``     56.9 ps     38.9 ps     45.2 ps
+``ICGx8DC_ASAP7_75t_L``    40.9 ps     26.8 ps     36.2 ps
+``BUFx4_ASAP7_75t_SL``     69.7 ps     47.6 ps     55.4 ps
+``BUFx4f_ASAP7_75t_SL``    67.1 ps     45.6 ps     45.9 ps
+``BUFx6f_ASAP7_75t_SL``    47.2 ps     32.6 ps     36.6 ps
+=========================  ==========  ==========  ==========
+
+Two trials changed only the clone master (``TOP_GATE_MASTER``) and the leaf
+buffer (``TOP_LEAF_BUFFER``) of the last version, and ran the same chain
+with four threads:
+
+- ICGx8 (``ICGx8DC_ASAP7_75t_L`` and ``BUFx6f_ASAP7_75t_SL``): at the tree
+  stage after repair, setup -88.2 ps at SS, top flops at 519.3 / 542.4 /
+  560.3 ps, ``dsp_skew_ps`` 41.0 ps, hold +14.6 / +7.5 ps, 33,247 cells
+  (5,034.3 um2, 213 um2 more than the last version). Its global route had
+  no overflow (841,583 um), but its first ECO stopped in hold repair with
+  ``GRT-0116`` (global routing finished with congestion), after its setup
+  repair had reached -48.9 ps. The ICGx8 cell is 2.59 um wide against
+  1.13 um, on 458 clones among their registers. The congestion map was not
+  read, and the trial was not continued.
+- ICGx5 (``ICGx5_ASAP7_75t_SL`` and ``BUFx4f_ASAP7_75t_SL``): ran the whole
+  chain. The SLVT clones add 458 SLVT cells, against a top share of 16.0%
+  (``top_chain_final.rst``) and a limit of 32%.
+
+The ICGx5 trial against the last version, read as in the tables above:
+
+=========================  =======================  =======================
+Figure                     Last version             ICGx5
+=========================  =======================  =======================
+Tree stage: top flops, SS  516.7 / 546.1 / 566.0    516.7 / 537.4 / 560.1
+Tree stage: setup, SS      -178.6 ps                -167.7 ps
+Tree stage: hold buffers   305 and 1,231            292 and 1,192
+Global route: overflow,    0, 837,144 um            0, 838,794 um
+wire
+Global route: latest top   601.7 ps                 565.8 ps
+flop, SS
+End of fourth ECO: setup,  +19.1 / +161.8 ps        +7.2 / +139.7 ps
+SS / FF
+Hold, SS / FF              +12.7 / +8.7 ps          +15.0 / +9.6 ps
+Top flops, SS              546.1 / 576.1 / 603.6    511.7 / 544.1 / 566.8
+Lane flops, SS             559.0 / 573.2 / 590.4    531.2 / 541.6 / 553.3
+SRAM pins, SS              509.8 / 525.4 / 545.8    476.4 / 491.0 / 537.6
+hclk flops, SS (mean)      605.3 ps                 571.7 ps
+``dsp_skew_ps``, SS / FF   57.5 / 57.1 ps           55.1 / 50.3 ps
+Spread with SRAMs, SS      57.5 ps                  80.9 ps
+Leaf nets over 55 ps at    51, worst 96.7 ps        12, worst 62.1 ps
+SS
+Hold buffers               2,001, 145.9 um2         1,841, 134.2 um2
+Cells, area                34,474, 4,983.4 um2      34,176, 4,976.3 um2
+=========================  =======================  =======================
+
+The latest flop falls 36.8 ps, to 33.2 ps under the target, and the growth
+from the tree to the global route falls from 35.7 to 5.7 ps (560.1 to
+565.8 ps). The leaf
+slew is at most 62.1 ps at SS, about 42 ps at TT by the tables. The spread
+with SRAMs rose from 57.5 to 80.9 ps, all of it from one late SRAM pin
+(537.6 ps against a mean of 491.0 ps), so the SRAM taps' settling named
+below is now the largest part of the spread. Setup at SS has 7.2 ps left on
+the global routes.
+
 Recommendation
 ==============
 
 The leaf groups with ``-clk_nets``, the feed-buffered taps and the repeated
-padding are the direction to keep. At the end of the fourth ECO they give
-51.8 ps of spread against the main run's 136.8 ps and 1,907 hold buffers
-against 3,909, with setup and hold met on the global routes. The last
-version also holds the mux buffers beside the muxes, which brought every
-arrival about 30 ps earlier at the tree stage (latest flop 566.0 ps after
-repair) and the hclk flops back to the main run's insertion. Its latest
-flop reads 603.6 ps at the end of the fourth ECO, 3.6 ps over the
-target, with 57.5 ps of spread.
-Ahead of the flow, the leaves' slew needs smaller groups or stronger leaf
-drivers, and the growth of the insertion from the tree to the global route
-needs a look.
+padding are the direction to keep. At the end of the fourth ECO the last
+version gave 57.5 ps of spread against the main run's 136.8 ps and 2,001
+hold buffers against 3,909, with setup and hold met on the global routes,
+but a latest flop of 603.6 ps. With the clones in ``ICGx5_ASAP7_75t_SL``
+and the leaf buffers in ``BUFx4f_ASAP7_75t_SL``, the latest flop reads
+566.8 ps and the worst leaf slew 62.1 ps at SS, and the spread with SRAMs
+80.9 ps, of which one late SRAM tap makes the difference. That version
+joins the flow: ``top_cts.tcl``, ``top_eco4.tcl`` and ``top_backend.mk``
+now hold it, and the patch is gone. In the
+flow's own build, with eight threads, its stages up to the fourth ECO gave
+the ICGx5 trial's figures to the last digit (global route 838,794 um, no
+overflow; fourth ECO setup +7.2 ps and hold +9.6 ps in the stage's own
+reading; 12 leaf nets over 55 ps, worst 62.1 ps). Its detailed route had
+not run when this page was written; the README says how far that build
+went.
 
 Not run or not checked
 ======================
 
-- The last version's fourth ECO also left 51 leaf nets over 55 ps unsplit
-  (worst 96.7 ps at SS).
+- The fourth ECO leaves single-cluster leaf nets unsplit: 51 over 55 ps
+  at SS in the last version (worst 96.7 ps), 12 in the ICGx5 trial (worst
+  62.1 ps).
 - The approach of building the gated nets first and handing their measured
   insertion to the builder was not tried.
 - The stages ran with four threads, the main run's with eight. Detailed
   routing, extraction, the later ECO stages and signoff were not run on any
   trial, so all figures come from placement or global-route parasitics.
-- The SRAM taps still end up to 35 ps late (Candidate 2) and 33 ps late
-  (the last version). A moved tap can land late, and the passes that only
+- The SRAM taps still end up to 35 ps late (Candidate 2), 33 ps late
+  (the last version) and 46 ps late (the ICGx5 trial: 533.1 ps at the tree
+  stage against an aim of 486.9 ps). A moved tap can land late, and the passes that only
   pad do not correct it.
-- Clock-pin slew at TT (signoff's 60 ps) was not checked. At SS, 51 leaf
-  nets exceed 55 ps after the fourth ECO.
+- Clock-pin slew at TT (signoff's 60 ps) was not read from any trial; the
+  TT figures above come from the Liberty tables alone.
+- The congestion that stopped the ICGx8 trial's first ECO was not located.
 - The cause of the hclk flops' 218 ps after the first ECO's own reading
   was not traced.
 - Overflow was read from the global route's report alone. No stage in

@@ -49,6 +49,13 @@ proc mux_pin { port } {
 set dsp_net  [buffer_output [mux_pin clk_dsp] clk_dsp_mux_buffer]
 set host_net [buffer_output [mux_pin hclk] hclk_mux_buffer]
 
+# With -clk_nets the tree builder moves each net's driver to its root. That
+# left each mux's AO21x1 driving 144 to 178 um of wire, on clk_dsp through
+# three repeaters, so the buffers are held beside the muxes.
+foreach buffer { clk_dsp_mux_buffer hclk_mux_buffer } {
+  [$block findInst $buffer] setPlacementStatus FIRM
+}
+
 # ==============================================================================
 # Clock gate clones
 # ==============================================================================
@@ -56,32 +63,34 @@ set host_net [buffer_output [mux_pin hclk] hclk_mux_buffer]
 # A gate that clocks a whole unit got a tree of four levels below it, and
 # the tree builder then delayed the free branches to match it. Each gate is
 # cloned instead, one copy for each group of at most TOP_GATE_SINKS
-# registers, placed among them, so that a gate stands at the leaf level.
+# registers within a square of TOP_LEAF_CLUSTER_UM, placed among them, so
+# that a gate stands at the leaf level and drives its group directly.
 proc pin_centre { pin } {
   set box [$pin getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Groups of pins by recursive cuts across the wider side of their box
-proc split_pins { pins limit } {
+# Groups of pins by recursive cuts across the wider side of their box,
+# until each holds at most limit pins within a square of side span (um)
+proc split_pins { pins limit span } {
   set count [llength $pins]
-  if { $count <= $limit } {
-    return [list $pins]
-  }
   set points {}
   foreach pin $pins {
     lappend points [list $pin {*}[pin_centre $pin]]
   }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  set sorted [lsort -integer -index [expr { $wide ? 1 : 2 }] $points]
-  set groups [expr { ($count + $limit - 1) / $limit }]
+  set xs     [lmap point $points { lindex $point 1 }]
+  set ys     [lmap point $points { lindex $point 2 }]
+  set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $count == 1 || ($count <= $limit && [microns [expr { max($width, $height) }]] <= $span) } {
+    return [list $pins]
+  }
+  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $points]
+  set groups [expr { max(2, ($count + $limit - 1) / $limit) }]
   set cut    [expr { $count * ($groups / 2) / $groups }]
   set first  [lmap point [lrange $sorted 0 [expr { $cut - 1 }]] { lindex $point 0 }]
   set second [lmap point [lrange $sorted $cut end] { lindex $point 0 }]
-  return [concat [split_pins $first $limit] [split_pins $second $limit]]
+  return [concat [split_pins $first $limit $span] [split_pins $second $limit $span]]
 }
 
 proc group_centre { pins } {
@@ -106,7 +115,7 @@ foreach gate $gates {
       lappend sinks $pin
     }
   }
-  set groups [split_pins $sinks $::env(TOP_GATE_SINKS)]
+  set groups [split_pins $sinks $::env(TOP_GATE_SINKS) $::env(TOP_LEAF_CLUSTER_UM)]
   set base   [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]
   $gate swapMaster $gate_master
   $gate setLocation {*}[group_centre [lindex $groups 0]]
@@ -162,18 +171,52 @@ if { [llength $lane_pins] != 8 || [llength $sram_pins] != 20 } {
 utl::info FLW 151 "[llength $lane_pins] lane and [llength $sram_pins] SRAM clock pins held off the tree"
 
 # ==============================================================================
+# Leaf buffers for the free registers
+# ==============================================================================
+
+# The free registers are grouped like the gates' registers, each group
+# behind a TOP_LEAF_BUFFER, whose delay at SS is near the gate's. Clones and
+# leaf buffers then stand as equal sinks of one tree.
+set leaf_master [[ord::get_db] findMaster $::env(TOP_LEAF_BUFFER)]
+foreach net [list $dsp_net $host_net] label { dsp host } {
+  set free {}
+  foreach pin [$net getITerms] {
+    if { ![$pin isOutputSignal] && [regexp {^(SDFH|DFF)} [[[$pin getInst] getMaster] getName]] } {
+      lappend free $pin
+    }
+  }
+  set index 0
+  foreach group [split_pins $free $::env(TOP_GATE_SINKS) $::env(TOP_LEAF_CLUSTER_UM)] {
+    set name   clkleaf_${label}_$index
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    $buffer setLocation {*}[group_centre $group]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block ${name}_clock]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    incr index
+  }
+  utl::info FLW 156 "[$net getName]: [llength $free] free registers behind $index leaf buffers"
+}
+detailed_placement
+
+# ==============================================================================
 # Tree
 # ==============================================================================
 
-# The builder puts the cloned gates on a tree of their own and balances it
-# against the free registers' tree with delay buffers on the trunk. With
-# -no_insertion_delay the top flops spread over 233 ps instead of 107, and
-# -delay_buffer_derate 0 changed nothing, so the stock balancing stays.
-# Built on the muxes' nets alone (-clk_nets), so that each clone drove its
-# group without a tree of its own, the tree left the gated branches
-# unbalanced and the top flops spread over 297 ps.
+# Left to itself, the builder put the gates on a macro tree of their own
+# (clusters of 4 over 279 um), built a tree below each clone and delayed
+# every branch to the latest clone's registers: 15 delay buffers (306 ps)
+# on the free registers' trunk. Built on the muxes' nets alone, it builds
+# nothing below the clones and leaf buffers and adds no delay buffers.
 estimate_parasitics -placement
 clock_tree_synthesis \
+  -clk_nets                     [list [$dsp_net getName] [$host_net getName]] \
   -root_buf                     $::env(CTS_ROOT_BUFFER) \
   -buf_list                     $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
@@ -184,6 +227,97 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+proc driver_pin { net } {
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      return $pin
+    }
+  }
+}
+
+# ==============================================================================
+# Branch balance
+# ==============================================================================
+
+# The H-tree balances only down to its last regions. Around the macros its
+# last nets run long, and the groups came out up to 155 ps apart at SS. A
+# branch whose groups all lead the latest group's mean by at least
+# TOP_SKEW_BUFFER_DELAY gets a chain of TOP_SKEW_BUFFER at its input, at the
+# highest level where that holds, so that few buffers serve many groups.
+proc latest_below { pin means } {
+  set inst [$pin getInst]
+  if { [dict exists $means [$inst getName]] } {
+    return [dict get $means [$inst getName]]
+  }
+  set output [$inst findITerm Y]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+    return -1
+  }
+  set latest -1
+  foreach load [[$output getNet] getITerms] {
+    if { ![$load isOutputSignal] } {
+      set latest [expr { max($latest, [latest_below $load $means]) }]
+    }
+  }
+  return $latest
+}
+
+proc pad_branches { net means target } {
+  global block
+  set master [[ord::get_db] findMaster $::env(TOP_SKEW_BUFFER)]
+  set added  0
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      continue
+    }
+    set latest [latest_below $pin $means]
+    if { $latest < 0 } {
+      continue
+    }
+    set count [expr { int(($target - $latest) / $::env(TOP_SKEW_BUFFER_DELAY)) }]
+    if { $count < 1 } {
+      if { ![dict exists $means [[$pin getInst] getName]] } {
+        incr added [pad_branches [[[$pin getInst] findITerm Y] getNet] $means $target]
+      }
+      continue
+    }
+    lassign [pin_centre $pin] x y
+    $pin disconnect
+    set feed $net
+    for { set index 0 } { $index < $count } { incr index } {
+      set name   clkpad_[incr ::pad_index]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set padded [odb::dbNet_create $block ${name}_clock]
+      $padded setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $padded
+      set feed $padded
+    }
+    $pin connect $feed
+    incr added $count
+  }
+  return $added
+}
+
+proc group_means { net } {
+  set sums [dict create]
+  foreach inst [dict get [clock_sinks $net] flops] {
+    set pin    [$inst findITerm CLK]
+    set driver [[driver_pin [$pin getNet]] getInst]
+    dict lappend sums [$driver getName] [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+  }
+  set means [dict create]
+  dict for {name arrivals} $sums {
+    dict set means $name [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  }
+  return $means
+}
+
+set means  [group_means $dsp_net]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
 
 # ==============================================================================
 # Taps for lanes and SRAMs
@@ -197,90 +331,120 @@ proc pin_arrival { pin } {
   return [get_property [sta_pin $pin] arrival_max_rise]
 }
 
-# Nets of the clk_dsp tree ahead of its clock gates, each with its driver's
-# output pin and place; the tree's dummy loads drive nothing
-proc tree_taps { root } {
-  set taps {}
+# Input pins on the clk_dsp tree's own nets, each with its net, place and
+# arrival. Leaf and tap nets are left out, since a tap there delays the
+# registers or macro pin behind it.
+proc tap_points { root } {
+  set points {}
   set nets [list $root]
   while { [llength $nets] > 0 } {
     set nets [lassign $nets net]
     foreach pin [$net getITerms] {
       if { [$pin isOutputSignal] } {
-        lappend taps [list $net $pin {*}[pin_centre $pin]]
         continue
       }
       set inst [$pin getInst]
-      if { ![string match BUF* [[$inst getMaster] getName]] } {
+      if { [regexp {^clk(tap|feed|macropad)_} [$inst getName]] } {
         continue
       }
-      set output [[$inst findITerm Y] getNet]
-      if { $output ne "NULL" } {
-        lappend nets $output
+      lappend points [list $net {*}[pin_centre $pin] [pin_arrival $pin]]
+      if { [string match clkleaf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        lappend nets [$output getNet]
       }
     }
   }
-  return $taps
+  return $points
 }
 
-# Wire and buffer delay from a tap to a sink, by distance: a rough first
-# guess that the second pass corrects with the measured error.
+# A tap starts with a feed buffer on the tree pin it is aimed at, so that
+# the tree sees one buffer input and no new wire. Its guess is the pin's
+# arrival, a fixed delay for the tap's cells and 0.25 ps/um of wire to the
+# macro pin. A late tap can only move and an early one is padded, so a
+# late guess costs three times an early one.
 set tap_delay_per_um 0.25
-set tap_buffer_delay 25.0
 
-proc best_tap { taps x y target } {
-  global tap_delay_per_um tap_buffer_delay
+proc best_point { points x y target } {
+  global tap_delay_per_um
   set best {}
   set best_cost 1e30
-  foreach tap $taps {
-    lassign $tap net pin tx ty arrival
-    set distance [microns [expr { abs($x - $tx) + abs($y - $ty) }]]
-    set cost     [expr { abs($arrival + $tap_buffer_delay + $tap_delay_per_um * $distance - $target) + 0.05 * $distance }]
+  foreach point $points {
+    lassign $point net px py arrival
+    set distance [microns [expr { abs($x - $px) + abs($y - $py) }]]
+    set error    [expr { $arrival + $tap_delay_per_um * $distance - $target }]
+    set cost     [expr { ($error > 0 ? 3.0 * $error : -$error) + 0.05 * $distance }]
     if { $cost < $best_cost } {
       set best_cost $cost
-      set best      $tap
+      set best      $point
     }
   }
   return $best
 }
 
-# One buffer for each macro clock pin, beside the pin, driven from the tap
-# chosen for the pin's target arrival
-proc tap_sinks { pins master_name targets } {
-  global block dsp_net
-  set master  [[ord::get_db] findMaster $master_name]
-  set taps    {}
-  foreach tap [tree_taps $dsp_net] {
-    lappend taps [list {*}$tap [pin_arrival [lindex $tap 1]]]
-  }
-  set buffers {}
-  foreach pin $pins target $targets {
-    lassign [pin_centre $pin] x y
-    set tap    [best_tap $taps $x $y $target]
-    set name   [regsub -all {[^A-Za-z0-9_]} [string map {u_ ""} "clktap_[[$pin getInst] getName]_[[$pin getMTerm] getName]"] _]
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net    [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $tap 0]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    lappend buffers $buffer
-  }
-  return $buffers
+proc add_buffer { master name x y input } {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $buffer
 }
 
-# Move a tap buffer's input to the tap that suits its pin's corrected target
-proc retap { buffer pin target } {
+# For each macro clock pin, a tap buffer beside the pin and its feed
+# buffer on the chosen tree pin
+proc tap_sinks { pins master_name target delay } {
   global dsp_net
-  lassign [pin_centre $pin] x y
-  set input [$buffer findITerm A]
-  $input disconnect
-  set taps {}
-  foreach tap [tree_taps $dsp_net] {
-    lappend taps [list {*}$tap [pin_arrival [lindex $tap 1]]]
+  set master [[ord::get_db] findMaster $master_name]
+  set feed   [[ord::get_db] findMaster $::env(TOP_SKEW_BUFFER)]
+  set points [tap_points $dsp_net]
+  set heads  {}
+  foreach pin $pins {
+    lassign [pin_centre $pin] x y
+    lassign [best_point $points $x $y [expr { $target - $delay }]] net px py
+    set name   [regsub -all {[^A-Za-z0-9_]} [string map {u_ ""} "[[$pin getInst] getName]_[[$pin getMTerm] getName]"] _]
+    set head   [add_buffer $feed clkfeed_$name $px $py $net]
+    set buffer [add_buffer $master clktap_$name $x $y [[$head findITerm Y] getNet]]
+    $pin connect [[$buffer findITerm Y] getNet]
+    lappend heads $head
   }
-  $input connect [lindex [best_tap $taps $x $y $target] 0]
+  return $heads
+}
+
+# Pads between the tree and a tap's first cell, at that cell's place
+proc pad_tap { head count } {
+  set master [[ord::get_db] findMaster $::env(TOP_SKEW_BUFFER)]
+  set input  [$head findITerm A]
+  set feed   [$input getNet]
+  $input disconnect
+  for { set index 0 } { $index < $count } { incr index } {
+    set buffer [add_buffer $master clkmacropad_[incr ::macro_pad_index] {*}[$head getLocation] $feed]
+    if { $index == 0 } {
+      set first $buffer
+    }
+    set feed [[$buffer findITerm Y] getNet]
+  }
+  $input connect $feed
+  return $first
+}
+
+# A tap's cells ahead of its tap buffer, from its first
+proc tap_chain { head } {
+  set chain {}
+  while { ![string match clktap_* [$head getName]] } {
+    lappend chain $head
+    foreach pin [[[$head findITerm Y] getNet] getITerms] {
+      if { ![$pin isOutputSignal] } {
+        set head [$pin getInst]
+      }
+    }
+  }
+  return $chain
 }
 
 proc sink_arrivals { pins } {
@@ -306,46 +470,92 @@ foreach inst [dict get [clock_sinks $dsp_net] flops] {
   lappend top_flops [$inst findITerm CLK]
 }
 report_sinks "tree alone" $top_flops
-set flop_mean   [mean [sink_arrivals $top_flops]]
-set lane_target [expr { $flop_mean - $::env(TOP_LANE_INSERTION_SLOW) }]
-set sram_target [expr { $flop_mean - $::env(TOP_SRAM_LEAD) }]
-utl::info FLW 152 [format "top flops' mean arrival %.1f ps: lane pins aimed at %.1f, SRAM pins at %.1f" \
-  $flop_mean $lane_target $sram_target]
+set lane_target [expr { $latest - $::env(TOP_LANE_INSERTION_SLOW) }]
+set sram_target [expr { $latest - $::env(TOP_SRAM_LEAD) }]
+utl::info FLW 152 [format "latest group mean %.1f ps: lane pins aimed at %.1f, SRAM pins at %.1f" \
+  $latest $lane_target $sram_target]
 
-set lane_buffers [tap_sinks $lane_pins $::env(TOP_LANE_TAP_BUFFER) [lrepeat 8 $lane_target]]
-set sram_buffers [tap_sinks $sram_pins $::env(TOP_SRAM_TAP_BUFFER) [lrepeat 20 $sram_target]]
+# A BUFx4 takes 57 to 72 ps at SS to drive an SRAM clock pin, against
+# 23 to 36 ps for a lane's BUFx16f, and the feed buffer about 25 ps.
+set lane_heads [tap_sinks $lane_pins $::env(TOP_LANE_TAP_BUFFER) $lane_target 55.0]
+set sram_heads [tap_sinks $sram_pins $::env(TOP_SRAM_TAP_BUFFER) $sram_target 90.0]
 detailed_placement
 estimate_parasitics -placement
 
-# Second pass: a pin more than 15 ps off its target moves its buffer to
-# another tap, with the guess corrected by the pin's measured error.
-proc driver_pin { net } {
-  foreach pin [$net getITerms] {
-    if { [$pin isOutputSignal] } {
-      return $pin
-    }
+# ==============================================================================
+# Branch padding
+# ==============================================================================
+
+# A branch is padded at the highest level where all its groups lead, which
+# leaves the earlier groups inside it behind, so padding is measured and
+# repeated against the latest group's mean. It follows the taps so that it
+# sees their feed buffers on the tree.
+set means     [group_means $dsp_net]
+set latest    [tcl::mathfunc::max {*}[dict values $means]]
+set pad_index 0
+for { set pass 1 } { $pass <= 5 } { incr pass } {
+  set padded [pad_branches $dsp_net $means $latest]
+  detailed_placement
+  estimate_parasitics -placement
+  set means [group_means $dsp_net]
+  utl::info FLW 157 [format "pass %d: %d leaf groups, aimed at %.1f ps, %d buffers added, group means %.1f to %.1f ps" \
+    $pass [dict size $means] $latest $padded [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+  if { $padded == 0 } {
+    break
   }
 }
 
-set moved 0
-foreach pins [list $lane_pins $sram_pins] buffers [list $lane_buffers $sram_buffers] \
-    target [list $lane_target $sram_target] {
-  foreach pin $pins buffer $buffers {
+# ==============================================================================
+# Tap passes
+# ==============================================================================
+
+# Each pass takes the targets from the flops' mean as it then stands. A
+# pin at least half a pad early gets pads ahead of its tap. One more than
+# 15 ps late moves its feed and pads to an earlier tree pin, aimed with the
+# delay measured from the feed's input to the macro pin. The last two
+# passes only pad, since a move's guess can land a pin early.
+set macro_pad_index 0
+set macro_pins [concat $lane_pins $sram_pins]
+set heads      [concat $lane_heads $sram_heads]
+for { set pass 2 } { $pass <= 7 } { incr pass } {
+  set flop_mean [mean [sink_arrivals $top_flops]]
+  set targets   [concat [lrepeat 8 [expr { $flop_mean - $::env(TOP_LANE_INSERTION_SLOW) }]] \
+                        [lrepeat 20 [expr { $flop_mean - $::env(TOP_SRAM_LEAD) }]]]
+  set points    [tap_points $dsp_net]
+  set padded    0
+  set moved     0
+  set new_heads {}
+  foreach pin $macro_pins head $heads target $targets {
     set arrival [pin_arrival $pin]
-    if { abs($arrival - $target) <= 15.0 } {
-      continue
+    set early   [expr { $target - $arrival }]
+    if { $early >= $::env(TOP_SKEW_BUFFER_DELAY) / 2.0 } {
+      set count [expr { int($early / $::env(TOP_SKEW_BUFFER_DELAY) + 0.5) }]
+      set head  [pad_tap $head $count]
+      incr padded $count
+    } elseif { -$early > 15.0 && $pass <= 5 } {
+      set input [$head findITerm A]
+      lassign [pin_centre $input] hx hy
+      lassign [pin_centre $pin] x y
+      set fixed [expr { $arrival - [pin_arrival $input] - $tap_delay_per_um * [microns [expr { abs($x - $hx) + abs($y - $hy) }]] }]
+      lassign [best_point $points $x $y [expr { $target - $fixed }]] net px py
+      $input disconnect
+      $input connect $net
+      foreach cell [tap_chain $head] {
+        $cell setLocation $px $py
+      }
+      incr moved
     }
-    set tap      [driver_pin [[$buffer findITerm A] getNet]]
-    lassign [pin_centre $tap] tx ty
-    lassign [pin_centre $pin] x y
-    set distance [microns [expr { abs($x - $tx) + abs($y - $ty) }]]
-    set guess    [expr { [pin_arrival $tap] + $tap_buffer_delay + $tap_delay_per_um * $distance }]
-    retap $buffer $pin [expr { $target - ($arrival - $guess) }]
-    incr moved
+    lappend new_heads $head
   }
+  set heads $new_heads
+  utl::info FLW 153 [format "pass %d: top flops' mean %.1f ps, %d pads added, %d taps moved" \
+    $pass $flop_mean $padded $moved]
+  if { $padded + $moved == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
-utl::info FLW 153 "$moved tap buffers moved in the second pass"
-detailed_placement
 
 # ==============================================================================
 # Constraints on the built tree

@@ -202,10 +202,17 @@ foreach leaf $leaf_nets {
       set driver [$pin getInst]
     }
   }
-  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
-    utl::error FLW 222 "leaf net [$net getName] is driven by no buffer"
+  # A leaf may be driven by a clock gate clone, whose copy takes the same
+  # clock, enable and scan enable.
+  if { $driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]] } {
+    utl::error FLW 222 "leaf net [$net getName] is driven by no buffer or clock gate"
   }
-  set feed [[$driver findITerm A] getNet]
+  set inputs {}
+  foreach pin [$driver getITerms] {
+    if { [$pin isInputSignal] && [$pin getNet] ne "NULL" } {
+      lappend inputs [[$pin getMTerm] getName] [$pin getNet]
+    }
+  }
   lassign [$driver getLocation] dx dy
   set nearest -1
   set nearest_distance ""
@@ -237,7 +244,9 @@ foreach leaf $leaf_nets {
     set copy [odb::dbInst_create $block [$driver getMaster] eco4_leaf_$split_buffers]
     set copy_net [odb::dbNet_create $block eco4_leaf_${split_buffers}_net]
     $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $feed
+    foreach { input feed } $inputs {
+      [$copy findITerm $input] connect $feed
+    }
     [$copy findITerm Y] connect $copy_net
     foreach pin $pins {
       $pin disconnect
