@@ -17,92 +17,101 @@ routing overflow. The WNS
 column shows 0.0 where no endpoint fails; the runs' pages give the positive
 slack.
 
-======================  ================  ========  ========  ========  ========  =====  ==========
-Run                     Stage             WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
-                                                              (ps)
-======================  ================  ========  ========  ========  ========  =====  ==========
-``lane_synth``          synthesis         -         -         -         -         -      4,955.8
-``lane_place``          global placement  -9.1      -434.3    -         0.0000    -      -
-``lane_place``          detailed          -15.3     -419.8    +40.9     0.0000    0      5,255.2
-                        placement
-``lane_rst_north``      detailed          -29.4     -35.3     +41.0     0.0000    0      5,256.6
-                        placement
-``lane_rst_budget``     detailed          -21.5     -21.5     +40.9     0.0000    0      5,253.3
-                        placement
-``lane_est_index``      detailed          0.0       0.0       +40.8     0.0000    0      5,122.0
-                        placement
-``top_rst_west``        global placement  -161.2    -15,941   -         -         -      -
-``top_regions``         global placement  -339.9    -23,354   -         -         -      -
-                        (with regions)
-``top_place``           global placement  +21.2     0         -         -         -      -
-``top_place``           detailed          -1.6      -1.6      +26.3     -         0      4,273.5
-                        placement
-``lane_scan``           scan stitching    0.0       0.0       +40.3     -         0      5,179.1
-``lane_cts``            clock tree        0.0       0.0       +11.4     -         0      5,475.0
-``lane_route``          global route      0.0       0.0       +9.9      0         -      5,475.0
-``top_scan``            scan stitching    0.0       0.0       +32.8     -         0      4,383.5
-``top_cts``             clock tree        0.0       0.0       +8.1      -         0      5,325.2
-``top_route``           global route      -70.3     -1,410.4  -72.6     0         -      5,325.2
-``lane_final``          detailed route,   0.0       0.0       +14.5     0         0      5,431.2
-                        signoff
-``top_cts_clones``      clock tree        -43.7     -204.2    +14.1     -         0      4,977.5
-``top_final``           global route      -38.0     -186.9    -8.6      0         -      4,994.3
-                        (repaired)
-``top_final``           detailed route,   -15.9     -55.2     -48.4     0         0      4,994.3
-                        signoff
-``top_eco``             ECO, detailed     -22.2     -52.2     +0.9      0         0      5,088.0
-                        route, signoff
-``top_eco2``            second ECO,       -19.7     -36.2     +9.6      0         0      5,110.7
-                        detailed route
-``top_eco2``            third ECO,        +16.2     0.0       +17.3     0         0      5,123.1
-                        detailed route,
-                        signoff
-``top_eco4``            fourth ECO,       +15.7     0.0       -84.2     0         0      5,132.5
-                        detailed route
-``top_eco4``            fifth ECO,        +15.5     0.0       +6.8      0         0      5,137.4
-                        detailed route,
-                        signoff
-``top_rebuild``         global route      -166.8    -2,904.6  +8.5      0         -      4,996.0
-                        (repaired)
-``top_rebuild``         four ECOs on the  -3.1      -3.1      +8.0      -         0      5,250.8
-                        global routes
-``top_rebuild``         detailed route    -42.8     -42.8     -3.3      0         0      5,250.8
-``top_eco6``            fifth ECO         +23.3     0.0       +5.0      -         -      -
-                        (session)
-``top_eco6``            sixth ECO, route  -         -         -         -         -      -
-                        stopped
-``top_chain_final``     fifth ECO         +8.7      0.0       +5.0      -         -      -
-                        (session)
-``top_chain_final``     sixth ECO,        +2.6      0.0       +7.4      0         0      5,241.8
-                        detailed route,
-                        signoff
-``top_eco7``            seventh ECO       +21.1     0.0       +4.0      -         -      -
-                        (session), route
-                        cut off
-``make_signoff``        lane detailed     0.0       0.0       +14.3     0         0      5,431.2
-                        route, signoff
-``make_signoff``        top global route  -135.2    -1,539.8  +1.0      0         -      4,997.7
-``make_signoff``        fifth ECO         +17.0     0.0       +5.1      -         -      -
-                        (session)
-``make_signoff``        seventh ECO       +16.6     0.0       +4.1      -         -      -
-                        (session)
-``make_signoff``        seventh ECO,      +17.0     0.0       +14.8     0         0      -
-                        detailed route,
-                        final reports
-``make_signoff_rerun``  lane detailed     0.0       0.0       +14.5     0         0      5,431.2
-                        route, signoff
-``make_signoff_rerun``  top global route  -166.8    -2,904.6  +8.5      0         -      4,996.0
-``make_signoff_rerun``  seventh ECO       +21.1     0.0       +4.0      -         -      -
-                        (session), route
-                        cut off
-``top_cts_trunk``       clock tree        -175.0    -12,773   +12.2     -         0      4,928.4
-                        (trial, leaf
-                        groups)
-``top_cts_trunk``       fourth ECO on     +19.1     0.0       +12.7     0         -      4,983.4
-                        global routes
-                        (trial, last
-                        version)
-======================  ================  ========  ========  ========  ========  =====  ==========
+========================  ================  ========  ========  ========  ========  =====  ==========
+Run                       Stage             WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
+                                                                (ps)
+========================  ================  ========  ========  ========  ========  =====  ==========
+``lane_synth``            synthesis         -         -         -         -         -      4,955.8
+``lane_place``            global placement  -9.1      -434.3    -         0.0000    -      -
+``lane_place``            detailed          -15.3     -419.8    +40.9     0.0000    0      5,255.2
+                          placement
+``lane_rst_north``        detailed          -29.4     -35.3     +41.0     0.0000    0      5,256.6
+                          placement
+``lane_rst_budget``       detailed          -21.5     -21.5     +40.9     0.0000    0      5,253.3
+                          placement
+``lane_est_index``        detailed          0.0       0.0       +40.8     0.0000    0      5,122.0
+                          placement
+``top_rst_west``          global placement  -161.2    -15,941   -         -         -      -
+``top_regions``           global placement  -339.9    -23,354   -         -         -      -
+                          (with regions)
+``top_place``             global placement  +21.2     0         -         -         -      -
+``top_place``             detailed          -1.6      -1.6      +26.3     -         0      4,273.5
+                          placement
+``lane_scan``             scan stitching    0.0       0.0       +40.3     -         0      5,179.1
+``lane_cts``              clock tree        0.0       0.0       +11.4     -         0      5,475.0
+``lane_route``            global route      0.0       0.0       +9.9      0         -      5,475.0
+``top_scan``              scan stitching    0.0       0.0       +32.8     -         0      4,383.5
+``top_cts``               clock tree        0.0       0.0       +8.1      -         0      5,325.2
+``top_route``             global route      -70.3     -1,410.4  -72.6     0         -      5,325.2
+``lane_final``            detailed route,   0.0       0.0       +14.5     0         0      5,431.2
+                          signoff
+``top_cts_clones``        clock tree        -43.7     -204.2    +14.1     -         0      4,977.5
+``top_final``             global route      -38.0     -186.9    -8.6      0         -      4,994.3
+                          (repaired)
+``top_final``             detailed route,   -15.9     -55.2     -48.4     0         0      4,994.3
+                          signoff
+``top_eco``               ECO, detailed     -22.2     -52.2     +0.9      0         0      5,088.0
+                          route, signoff
+``top_eco2``              second ECO,       -19.7     -36.2     +9.6      0         0      5,110.7
+                          detailed route
+``top_eco2``              third ECO,        +16.2     0.0       +17.3     0         0      5,123.1
+                          detailed route,
+                          signoff
+``top_eco4``              fourth ECO,       +15.7     0.0       -84.2     0         0      5,132.5
+                          detailed route
+``top_eco4``              fifth ECO,        +15.5     0.0       +6.8      0         0      5,137.4
+                          detailed route,
+                          signoff
+``top_rebuild``           global route      -166.8    -2,904.6  +8.5      0         -      4,996.0
+                          (repaired)
+``top_rebuild``           four ECOs on the  -3.1      -3.1      +8.0      -         0      5,250.8
+                          global routes
+``top_rebuild``           detailed route    -42.8     -42.8     -3.3      0         0      5,250.8
+``top_eco6``              fifth ECO         +23.3     0.0       +5.0      -         -      -
+                          (session)
+``top_eco6``              sixth ECO, route  -         -         -         -         -      -
+                          stopped
+``top_chain_final``       fifth ECO         +8.7      0.0       +5.0      -         -      -
+                          (session)
+``top_chain_final``       sixth ECO,        +2.6      0.0       +7.4      0         0      5,241.8
+                          detailed route,
+                          signoff
+``top_eco7``              seventh ECO       +21.1     0.0       +4.0      -         -      -
+                          (session), route
+                          cut off
+``make_signoff``          lane detailed     0.0       0.0       +14.3     0         0      5,431.2
+                          route, signoff
+``make_signoff``          top global route  -135.2    -1,539.8  +1.0      0         -      4,997.7
+``make_signoff``          fifth ECO         +17.0     0.0       +5.1      -         -      -
+                          (session)
+``make_signoff``          seventh ECO       +16.6     0.0       +4.1      -         -      -
+                          (session)
+``make_signoff``          seventh ECO,      +17.0     0.0       +14.8     0         0      -
+                          detailed route,
+                          final reports
+``make_signoff_rerun``    lane detailed     0.0       0.0       +14.5     0         0      5,431.2
+                          route, signoff
+``make_signoff_rerun``    top global route  -166.8    -2,904.6  +8.5      0         -      4,996.0
+``make_signoff_rerun``    seventh ECO       +21.1     0.0       +4.0      -         -      -
+                          (session), route
+                          cut off
+``top_cts_trunk``         clock tree        -175.0    -12,773   +12.2     -         0      4,928.4
+                          (trial, leaf
+                          groups)
+``top_cts_trunk``         fourth ECO on     +19.1     0.0       +12.7     0         -      4,983.4
+                          global routes
+                          (trial, last
+                          version)
+``top_cts_trunk``         fourth ECO on     +7.2      0.0       +15.0     0         -      4,976.3
+                          global routes
+                          (trial, ICGx5
+                          clones)
+``make_signoff_resumed``  lane detailed     0.0       0.0       +14.5     0         0      5,431.2
+                          route, signoff
+``make_signoff_resumed``  seventh ECO,      +20.6     0.0       +17.7     0         0      5,245.1
+                          detailed route,
+                          signoff
+========================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
 ``lane_est_index``; placed, without its 1,502 taps, it has 37,283. Areas
@@ -162,16 +171,26 @@ build folder, on a machine of the earlier kind. It repeats the lane of
 differed from the global route on, and was stopped in the seventh ECO's
 detailed route.
 
+``make_signoff_resumed`` resumes that run on its build folder from the
+seventh ECO stage and takes it to its end: the final top, both signoff runs
+and the project's checks. The lane passes signoff as before. The top's
+signoff run fails only on two stale pending rows, since the seventh ECO met
+hold (+3.4 ps at FF in func, +2.6 ps in shift) and the slew pin; with the
+rows removed its slack and electrical groups pass, and the IR 'tool:' row
+stays open. The project's checks still miss insertion (666.4 ps), skew
+(153.7 ps), flat hold (-4.4 ps) and the top cells' IR drop (2.116%).
+
 ``top_cts_trunk`` traces the 15 delay buffers on the top's clock trunk to
 the tree builder's macro tree for the clones and its balancing to the latest
 clone, and tries the clones and groups of free registers as equal sinks of
 one tree, with the lanes and SRAMs tapped through feed buffers on the
-tree's own pins and the clock mux buffers held in place. Through the fourth
-ECO on the global routes its last version reads 57.5 ps of spread against
-the main run's 136.8 ps and a latest flop of 603.6 ps against 726.4 ps,
-with setup and hold met there. It stays out of the flow until the leaves'
-clock slew and the last 3.6 ps of insertion are repaired and it has been
-routed and signed off.
+tree's own pins and the clock mux buffers held in place. With the clones in
+ICGx5 SLVT and the leaf buffers in BUFx4f SLVT, it reads at the end of the
+fourth ECO on the global routes a latest flop of 566.8 ps against the main
+run's 726.4 ps, 55.1 ps of skew over the flops (80.9 ps with the SRAM
+pins) against 136.8 ps and a worst leaf slew of 62.1 ps at SS, with setup
+and hold met there. That version is now the flow's; it has not been routed
+in detail or signed off.
 
 ``cpr_lane_placed.png`` shows the placed lane of ``lane_est_index``: scan flops
 red, clock gates yellow, buffers blue, taps green, other logic grey, and the
@@ -181,5 +200,6 @@ units' cells in their own colours. ``cpr_lane_routed.png`` (M2 to M5) and
 ``cpr_top_routed.png`` (M4 to M7, with the power grid) are drawn from the
 streamed GDS of ``lane_final`` and ``make_signoff`` (the seventh ECO's
 final top, drawn with ``--layers "M4 M5 M6 M7"``) by
-``flow/scripts/gds_picture.py``, and ``cpr_top_rebuild_routed.png`` from a
-stream of ``top_rebuild``'s detailed route.
+``flow/scripts/gds_picture.py``, ``cpr_top_rebuild_routed.png`` from a
+stream of ``top_rebuild``'s detailed route, and ``cpr_top_rerun_routed.png``
+from the final top's GDS of ``make_signoff_resumed`` in the same way.

@@ -483,6 +483,41 @@ reading; 12 leaf nets over 55 ps, worst 62.1 ps). Its detailed route had
 not run when this page was written; the README says how far that build
 went.
 
+Flow build
+==========
+
+From a second checkout whose flow files are those of commit c339067,
+``make final-top`` ran in a build folder of its own, started from copies of
+the stamped databases of ``make_signoff_resumed.rst`` up to
+``4_1_scan_stitch``, which it kept, with the flow's pinned threads at the
+lowest CPU priority beside that run. Its first detailed route was killed by
+the kernel for memory while that run's signoff process held about 28 GB,
+and it ran again once that ended.
+
+======================  ========  =============================================
+Stage                   Time      Figures
+======================  ========  =============================================
+``4_2_cts``             391 s     as the ICGx5 trial (top flops 523.0 / 543.0 /
+                                  563.9 ps before repair)
+``5_1_global_route``    494 s     overflow 0, 838,794 um
+``5_2_eco`` to          1,046 s   the trial's figures to the last digit; fourth
+``5_5_eco4``                      ECO setup +7.2 ps, hold +9.6 ps
+``5_6_detail_route``    3,686 s   10,931, 1,057, 512, 17, 1 and 1 violations
+                                  after the first passes, none at the end;
+                                  778,734 um
+``5_8_eco5``            121 s     on the extraction setup +1.3 ps and hold
+                                  -29.1 ps (264 endpoints under the margin); 17
+                                  slew misses; setup +6.0 ps and hold +5.0 ps
+                                  after 386 hold buffers (28.14 um2)
+``5_10_eco6``           running   started when this page was written
+======================  ========  =============================================
+
+Against the main run's fifth ECO (``make_signoff_rerun.rst``), which found
+setup -22.7 ps and hold -25.2 ps on the extraction and added 230 hold
+buffers, setup arrives 24 ps better and hold 3.9 ps worse. No clock figure
+was read after the detailed route; the flow writes its corner reports at
+the final stage.
+
 Not run or not checked
 ======================
 
