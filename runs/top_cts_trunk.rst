@@ -509,12 +509,19 @@ Stage                   Time      Figures
                                   -29.1 ps (264 endpoints under the margin); 17
                                   slew misses; setup +6.0 ps and hold +5.0 ps
                                   after 386 hold buffers (28.14 um2)
-``5_10_eco6``           running   started when this page was written
+``5_10_eco6``           3,272 s   shift hold -2.9 ps on arrival (22 endpoints
+                                  under the margin), +3.4 ps after 22 hold
+                                  buffers (1.60 um2); no port register delayed
+                                  or moved; 485 and 204 violations after the
+                                  first passes, none at the end
+``5_12_eco7``           running   started when this page was written
 ======================  ========  =============================================
 
 Against the main run's fifth ECO (``make_signoff_rerun.rst``), which found
 setup -22.7 ps and hold -25.2 ps on the extraction and added 230 hold
-buffers, setup arrives 24 ps better and hold 3.9 ps worse. No clock figure
+buffers, setup arrives 24 ps better and hold 3.9 ps worse. Its sixth ECO
+delayed no port register, against 211 in the main run, and needed 22 shift
+hold buffers against 61. No clock figure
 was read after the detailed route; the flow writes its corner reports at
 the final stage.
 
