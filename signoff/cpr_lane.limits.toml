@@ -22,3 +22,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz, scan shift only, on the lane's clk_dsp pin
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"            # outline of the 1:2 partition at 58% starting utilization: 69.552 x 139.320 um
+max = 9700

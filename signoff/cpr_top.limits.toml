@@ -51,3 +51,7 @@ macro_mw.fakeregfile_128x64 = 5.0  # each SRAM counted at 5 mW
 [[goal]]
 figure = "bench_symbols_per_cycle" # FIGURE symbols_per_cycle from the sustained workload run
 min = 32
+
+[[goal]]
+figure = "die_area_um2"            # 2:1 outline around two rows of four partitions with 12 um channels: 632.88 x 316.44 um
+max = 200300
