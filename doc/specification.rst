@@ -29,9 +29,33 @@ hclk                           250 MHz, asynchronous to clk_dsp
 scan_clk                       100 MHz, scan shift only
 Latency, eq to dm              152 cycles plus 120 beats (section 6.4)
 Frequency loop latency         20 cycles (limit 32)
-Test rotations B               ``TEST_ROTATIONS`` in ``cpr_pkg``
+Test rotations B               16 (``TEST_ROTATIONS`` in ``cpr_pkg``)
 Symbol window                  128 beats, read 120 beats after write
+Cells, planned                 about 38,000 a lane, 27,000 of the top's
+                               own, 356,000 placed
 =============================  ==========================================
+
+The first estimate of about 26,000 cells a lane, 16,000 of the top's own and
+224,000 placed was made at 24 test rotations. Trial synthesis gave 45,488
+lane cells at B = 24 and 38,057 at B = 16, the smallest number the design
+allows, so B is 16 and the planned size is the measured one, with no function
+cut. The following table gives the planned size by part, from the lane at
+B = 16 (``runs/lane_est_index.rst``) and the last routed top
+(``runs/make_signoff_resumed.rst``). Placed counts include taps, clock
+buffers and repair cells.
+
+===============================  ============  ==========
+Part                             Synthesized   Placed
+===============================  ============  ==========
+Lane                             38,057        39,842
+Top's own cells                  26,880        37,373
+Whole block, eight lanes         331,336       356,109
+===============================  ============  ==========
+
+Most of a lane is in the score units (``lane_bps_score``, 32% of the gates of
+a generic synthesis of the first RTL), the output and input CORDICs
+(``lane_cartesian`` 24%, ``lane_polar`` 19%) and the window and selection
+(``lane_bps_select``, 13%), as ``runs/lane_synth.rst`` records.
 
 2 Formats
 =========
