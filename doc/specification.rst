@@ -411,19 +411,28 @@ The scan takes each record beat one cycle after it is written and examines
 the eight transitions into its lanes, in lane order. The transition into lane
 k of beat n runs from the previous position (lane k-1 of beat n, or lane 7 of
 the previously scanned beat for k = 0). With a and b the previous and the
-current record's rotation angles ``rot_best``::
+current record's rotation angles ``rot_best``, and W the metric ``W_best`` of
+the current record (lane k of beat n)::
 
     d = b - a
     u = d - 1024 S(d)                 in [-512, 512)
-    ambiguity = 512 - |u|
+    ambiguity = 512 - |u|             in [0, 512]
+    rank = ambiguity - (W >> 2)       in [-511, 512]
 
-A small ambiguity marks a position where the unwrap step was nearly 45
-degrees, so a wrong step is likely there. A wrong step read with u >= 0 leaves
-the output 90 degrees low, which the next pilot sees as E = 3, and one read
-with u < 0 leaves it 90 degrees high (E = 1). The scan therefore keeps two
-candidates per interval, the position of least ambiguity among transitions
-with u >= 0 and the one among transitions with u < 0, the earlier one on a
-tie. After a reset the previous lane 7 is taken as index B/2.
+The rank is 11 bits, two's complement. A small ambiguity marks a position
+where the unwrap step was nearly 45 degrees, and a large W marks a window
+that fits its best rotation poorly. A wrong step is likely at either, so the
+least rank marks the likeliest start of a slip. The shift of 2 is the largest
+at which the metric can outweigh one step of ambiguity (64 at B = 16), here
+for a fit poorer by more than 256, because at a shift of 3 that would take
+more than 512 and W stays below 460 in every verification run.
+
+A wrong step read with u >= 0 leaves the output 90 degrees low, which the
+next pilot sees as E = 3, and one read with u < 0 leaves it 90 degrees high
+(E = 1). The scan therefore keeps two candidates per interval, the position
+of least rank among transitions with u >= 0 and the one among transitions
+with u < 0, the earlier one on a tie. After a reset the previous lane 7 is
+taken as index B/2.
 
 6.2 Pilots
 ----------
@@ -455,8 +464,8 @@ error is::
 with Qc the latest decided correction. A first pilot sets Qc to
 (Qr - PILOT_SYMBOL) mod 4 from (p, lane 0) on, without a search. Otherwise a
 nonzero E is a slip, Qc changes by E, and the change starts at the candidate
-for E = 1 or E = 3, or for E = 2 at the candidate of lesser ambiguity of the
-two (the earlier one on a tie). If that candidate does not exist, the change
+for E = 1 or E = 3, or for E = 2 at the candidate of lesser rank of the two
+(the earlier one on a tie). If that candidate does not exist, the change
 starts at (p, lane 0); for E = 2 this holds only when both are missing. Each
 slip increments SLIP_COUNT.
 

@@ -37,6 +37,7 @@ class Impairments:
     phase:      float = 0.0   # degrees at symbol 0
     alternate:  float = 0.0   # degrees, added on even beats and removed on odd
     steps:      tuple = ()    # (symbol index, degrees) phase steps
+    bursts:     tuple = ()    # (symbol index, symbols, LSB) added noise
 
 
 # -----------------------------------------------------------------------------
@@ -112,6 +113,10 @@ def build_stream(schedule, impairments, seed, pilot_symbol=0):
     if imp.noise:
         received = received + rng.normal(0.0, imp.noise, received.shape) \
             + 1j * rng.normal(0.0, imp.noise, received.shape)
+    flat = received.reshape(-1)
+    for at, length, deviation in imp.bursts:
+        flat[at:at + length] += rng.normal(0.0, deviation, length) \
+            + 1j * rng.normal(0.0, deviation, length)
     eq_i = np.clip(np.round(received.real), -128, 127).astype(np.int64)
     eq_q = np.clip(np.round(received.imag), -128, 127).astype(np.int64)
 

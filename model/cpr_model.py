@@ -24,6 +24,7 @@ BEAT_SYMBOLS    = LANES * SYMBOLS
 WINDOW_DELAY    = 120
 PILOT_SPACING   = 16
 PILOT_HORIZON   = 64
+METRIC_SHIFT    = 2
 
 CORDIC_ANGLES   = (512, 302, 160, 81, 41, 20, 10, 5, 3, 1)
 RING_THRESHOLDS = (60, 98, 123, 144, 170, 193, 214, 244)
@@ -272,7 +273,7 @@ class Decision:
     error:     int
     qc:        int
     start:     tuple
-    positive:  tuple    # (ambiguity, (beat, lane)) of the u >= 0 candidate
+    positive:  tuple    # (rank, (beat, lane)) of the u >= 0 candidate
     negative:  tuple    # the same for u < 0
 
 
@@ -538,10 +539,12 @@ class CprModel:
         epoch = trace.slot["epoch"]
         pilot = trace.slot["pilot"]
         rotation = ROTATIONS[trace.slot["best"]]
+        metric = trace.slot["metric"]
         lock_loss_slots = {slot for slot, _, state in trace.lock_changes if state == 0}
 
         beat_number = np.full(len(valid), -1, dtype=np.int64)
         ambiguity = np.zeros((len(valid), LANES), dtype=np.int64)
+        rank = np.zeros((len(valid), LANES), dtype=np.int64)
         unwrapped = np.zeros((len(valid), LANES), dtype=np.int64)
         trace.decisions = []
         queues = {}
@@ -571,12 +574,14 @@ class CprModel:
                 d = int(rotation[slot, lane]) - previous
                 u = d - 1024 * step(d)
                 amb = 512 - abs(u)
+                position_rank = amb - (int(metric[slot, lane]) >> METRIC_SHIFT)
                 unwrapped[slot, lane] = u
                 ambiguity[slot, lane] = amb
+                rank[slot, lane] = position_rank
                 previous = int(rotation[slot, lane])
                 sign = 0 if u >= 0 else 1
-                if candidates[sign] is None or amb < candidates[sign][0]:
-                    candidates[sign] = (amb, (number, lane))
+                if candidates[sign] is None or position_rank < candidates[sign][0]:
+                    candidates[sign] = (position_rank, (number, lane))
 
                 if lane == 0 and accepted and STAGE_DECISION < kill[slot]:
                     decision = self._decide(trace, slot, number, last_pilot, lost_lock,
@@ -591,6 +596,7 @@ class CprModel:
 
         trace.slot["beat"] = beat_number
         trace.slot["ambiguity"] = ambiguity
+        trace.slot["rank"] = rank
         trace.slot["unwrapped"] = unwrapped
         trace.queues = queues
 
@@ -749,7 +755,7 @@ SLOT_VIEWS = ((0,                             "port",        ("valid", "pilot"))
               (STAGE_QUADRANT + 1,            "quadrant",    ("quadrant",)),
               (LANE_OFFSET + 20,              "out angle",   ("theta_out",)),
               (STAGE_LANE_OUT,                "lane out",    ("out_i", "out_q")),
-              (STAGE_SCAN,                    "scan",        ("beat", "unwrapped", "ambiguity")))
+              (STAGE_SCAN,                    "scan",        ("beat", "unwrapped", "ambiguity", "rank")))
 
 CYCLE_VIEWS = ("P", "f", "p_a", "i_a", "p_b", "locked", "lock_run", "nco_base",
                "nco_freq", "dm_valid", "dm_slot", "status", "slip_count", "pilot_count")

@@ -172,14 +172,35 @@ def case_slips():
              (700, 3, 64.0),
              (775, 4, 64.0),               # slip, then a genuine step into lane 7
              (790, 7, 38.0),
-             (880, 2, 34.0),               # genuine steps of both signs in one beat
-             (880, 5, -34.0),
+             (880, 2, 33.5),               # genuine steps of both signs in one beat,
+             (880, 5, -33.0),              # of equal rank
              (890, 0, 180.0)]              # half turn, seen only by the pilot
     steps = slip_steps(slips)
     return Case("slips", cycles, config, schedule,
                 Impairments(phase=90.0, noise=1.5, steps=steps),
                 seed=606, writes=default_writes(config),
                 slips=[s for s in slips if 45.0 < abs(s[2]) < 90.0])
+
+
+def case_poor_fit():
+    cycles = 640
+    schedule = Schedule(cycles)
+    schedule.traffic(FIRST_BEAT, cycles)
+    schedule.gap(FIRST_BEAT + 70, 1)
+    schedule.pilots(32)
+    config = Config(lock_threshold=0xFFFF)
+
+    # The genuine step of 40 degrees reads with less ambiguity than the slip,
+    # which is read as 34 degrees. It comes across the gap, where each window
+    # holds one side of it only, so its fit is good. The slip falls in a noise
+    # burst over lanes 4 to 6 and fits poorly.
+    genuine = (70, 0, 40.0)
+    slip = (80, 5, -SLIP_DEGREES)
+    burst = (80 * BEAT_SYMBOLS + 16, 12, 14.0)
+    return Case("poor_fit", cycles, config, schedule,
+                Impairments(phase=20.0, noise=1.5, steps=slip_steps([genuine, slip]),
+                            bursts=(burst,)),
+                seed=1319, writes=default_writes(config), slips=[slip])
 
 
 def case_gaps():
@@ -319,6 +340,7 @@ RUNS = {"workload":    case_workload,
         "alternate":   case_alternate,
         "heavy_noise": case_heavy_noise,
         "slips":       case_slips,
+        "poor_fit":    case_poor_fit,
         "gaps":        case_gaps,
         "dsp_reset":   case_dsp_reset,
         "relock":      case_relock,
@@ -513,12 +535,12 @@ def report_slips(case, trace):
             chosen, other = (d.negative, d.positive) if d.error == 1 else (d.positive, d.negative)
             if other[0] < chosen[0]:
                 lines.append(f"  pilot at beat {d.beat}: E = {d.error} takes the candidate at "
-                             f"{chosen[1]} (ambiguity {chosen[0]}) over {other[1]} "
-                             f"(ambiguity {other[0]}, opposite sign)")
+                             f"{chosen[1]} (rank {chosen[0]}) over {other[1]} "
+                             f"(rank {other[0]}, opposite sign)")
         if d.error == 2 and d.positive and d.negative:
             other = d.negative if d.start == d.positive[1] else d.positive
             lines.append(f"  pilot at beat {d.beat}: E = 2 takes the candidate at {d.start} "
-                         f"over {other[1]} (ambiguities {d.positive[0]} and {d.negative[0]})")
+                         f"over {other[1]} (ranks {d.positive[0]} and {d.negative[0]})")
     return repaired, lines
 
 

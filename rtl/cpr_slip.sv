@@ -24,29 +24,34 @@ module cpr_slip
   output logic [15:0]      pilot_count
 );
 
+  // A rank is the ambiguity less the weight, the record metric shifted right
+  // by METRIC_SHIFT. Ranks are two's complement and compare signed.
+  localparam int METRIC_SHIFT = 2;
+  localparam int WEIGHT_WIDTH = METRIC_WIDTH - METRIC_SHIFT;
+
   typedef struct packed {
-    logic       present;
-    logic [9:0] ambiguity;
-    logic [2:0] lane;
+    logic        present;
+    logic [10:0] rank;
+    logic [2:0]  lane;
   } lane_pick_t;
 
   typedef struct packed {
-    logic       present;
-    logic [9:0] ambiguity;
-    logic [7:0] beat;
-    logic [2:0] lane;
+    logic        present;
+    logic [10:0] rank;
+    logic [7:0]  beat;
+    logic [2:0]  lane;
   } candidate_t;
 
   // The earlier entry wins a tie.
   function automatic lane_pick_t pick_lane(lane_pick_t early, lane_pick_t late);
-    if (early.present && (!late.present || early.ambiguity <= late.ambiguity)) begin
+    if (early.present && (!late.present || $signed(early.rank) <= $signed(late.rank))) begin
       return early;
     end
     return late;
   endfunction
 
   function automatic candidate_t pick_candidate(candidate_t early, candidate_t late);
-    if (early.present && (!late.present || early.ambiguity <= late.ambiguity)) begin
+    if (early.present && (!late.present || $signed(early.rank) <= $signed(late.rank))) begin
       return early;
     end
     return late;
@@ -71,22 +76,23 @@ module cpr_slip
   end
 
   // ---------------------------------------------------------------------------
-  // Transition differences and pilot acceptance, stage 21
+  // Transition differences, weights and pilot acceptance, stage 21
   // ---------------------------------------------------------------------------
-  logic [7:0][9:0] difference;
-  logic            valid_21;
-  logic [7:0]      beat_21;
-  logic [4:0]      last_best;
-  logic [7:0]      scan_beat;
-  logic [6:0]      distance;
-  logic            seen_pilot;
-  logic [2:0]      lost_stage;
-  logic            lost_lock;
-  logic            lost_now;
-  logic            accept;
-  logic            first;
-  logic [7:0]      pilot_beat;
-  logic [7:0][4:0] best;
+  logic [7:0][9:0]              difference;
+  logic [7:0][WEIGHT_WIDTH-1:0] weight;
+  logic                         valid_21;
+  logic [7:0]                   beat_21;
+  logic [4:0]                   last_best;
+  logic [7:0]                   scan_beat;
+  logic [6:0]                   distance;
+  logic                         seen_pilot;
+  logic [2:0]                   lost_stage;
+  logic                         lost_lock;
+  logic                         lost_now;
+  logic                         accept;
+  logic                         first;
+  logic [7:0]                   pilot_beat;
+  logic [7:0][4:0]              best;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -100,6 +106,7 @@ module cpr_slip
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       difference <= '0;
+      weight     <= '0;
       valid_21   <= 1'b0;
       beat_21    <= '0;
       last_best  <= HALF_INDEX;
@@ -108,6 +115,9 @@ module cpr_slip
       difference[0] <= ROTATION[best[0]] - ROTATION[last_best];
       for (int k = 1; k < 8; k++) begin
         difference[k] <= ROTATION[best[k]] - ROTATION[best[k-1]];
+      end
+      for (int k = 0; k < 8; k++) begin
+        weight[k] <= scan_record[k][METRIC_WIDTH-1:METRIC_SHIFT];
       end
       valid_21 <= scan_valid;
       beat_21  <= scan_beat;
@@ -152,23 +162,30 @@ module cpr_slip
   end
 
   // ---------------------------------------------------------------------------
-  // Ambiguity, stage 22
+  // Rank, stage 22
   // ---------------------------------------------------------------------------
-  logic [7:0][9:0] ambiguity;
-  logic [7:0]      negative;
-  logic            valid_22;
-  logic [7:0]      beat_22;
+  logic [7:0][9:0]  ambiguity;
+  logic [7:0][10:0] rank;
+  logic [7:0]       negative;
+  logic             valid_22;
+  logic [7:0]       beat_22;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      ambiguity[k] = difference[k][9] ? 10'd512 + difference[k] : 10'd512 - difference[k];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      ambiguity <= '0;
-      negative  <= '0;
-      valid_22  <= 1'b0;
-      beat_22   <= '0;
+      rank     <= '0;
+      negative <= '0;
+      valid_22 <= 1'b0;
+      beat_22  <= '0;
     end else begin
       for (int k = 0; k < 8; k++) begin
-        ambiguity[k] <= difference[k][9] ? 10'd512 + difference[k] : 10'd512 - difference[k];
-        negative[k]  <= difference[k][9];
+        rank[k]     <= {1'b0, ambiguity[k]} - 11'(weight[k]);
+        negative[k] <= difference[k][9];
       end
       valid_22 <= valid_21;
       beat_22  <= beat_21;
@@ -176,7 +193,7 @@ module cpr_slip
   end
 
   // ---------------------------------------------------------------------------
-  // Least ambiguity of the beat by sign, stages 23 to 25
+  // Least rank of the beat by sign, stages 23 to 25
   // ---------------------------------------------------------------------------
   // On an accepted pilot beat lane 0 closes the old interval and stays out of
   // the tree, which then covers lanes 1 to 7 of the new one.
@@ -194,9 +211,9 @@ module cpr_slip
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int k = 0; k < 8; k++) begin
-        leaf[c][k].present   = valid_22 & (negative[k] == c[0]);
-        leaf[c][k].ambiguity = ambiguity[k];
-        leaf[c][k].lane      = 3'(k);
+        leaf[c][k].present = valid_22 & (negative[k] == c[0]);
+        leaf[c][k].rank    = rank[k];
+        leaf[c][k].lane    = 3'(k);
       end
       lane_0_leaf[c]     = leaf[c][0];
       leaf[c][0].present = lane_0_leaf[c].present & ~accepted[22];
@@ -241,8 +258,8 @@ module cpr_slip
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      beat_candidate[c]   = '{beat_best[c].present, beat_best[c].ambiguity, beat_stage[25], beat_best[c].lane};
-      lane_0_candidate[c] = '{lane_0_25[c].present, lane_0_25[c].ambiguity, beat_stage[25], 3'd0};
+      beat_candidate[c]   = '{beat_best[c].present, beat_best[c].rank, beat_stage[25], beat_best[c].lane};
+      lane_0_candidate[c] = '{lane_0_25[c].present, lane_0_25[c].rank, beat_stage[25], 3'd0};
     end
   end
 
@@ -280,8 +297,8 @@ module cpr_slip
       take_rising = 1'b1;
     end else if (!closed[0].present) begin
       take_rising = 1'b0;
-    end else if (closed[0].ambiguity != closed[1].ambiguity) begin
-      take_rising = closed[0].ambiguity < closed[1].ambiguity;
+    end else if (closed[0].rank != closed[1].rank) begin
+      take_rising = $signed(closed[0].rank) < $signed(closed[1].rank);
     end else begin
       take_rising = rising_first;
     end

@@ -9,6 +9,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
+import cpr_model
 import gen_cases
 from cpr_model import (LANES, PILOT_HORIZON, REG_ACQ_GAIN, STAGE_DECISION, STAGE_SCAN,
                        lane_interp, lane_step, measure_loop_latency, spine_quadrants,
@@ -147,18 +148,18 @@ def test_slips_meet_steps_of_the_other_sign_in_lanes_0_and_7():
     _, _, trace, _ = gen_cases.run_case(case)
     falling = [d for d in trace.decisions if d.error == 1 and d.positive and d.negative]
 
-    # a rising step into lane 0 below the slip's ambiguity
+    # a rising step into lane 0 below the slip's rank
     assert any(d.positive[1][1] == 0 and d.positive[0] < d.negative[0] for d in falling)
 
     # a later beat with no transition of u < 0 and a rising step into lane 7
     slot_of = {int(b): s for s, b in enumerate(trace.slot["beat"]) if b >= 0}
     unwrapped = trace.slot["unwrapped"]
-    ambiguity = trace.slot["ambiguity"]
+    rank = trace.slot["rank"]
 
     def quiet_after(decision):
         for beat in range(decision.negative[1][0] + 1, decision.beat):
             slot = slot_of[beat]
-            if (unwrapped[slot] >= 0).all() and ambiguity[slot, 7] < decision.negative[0]:
+            if (unwrapped[slot] >= 0).all() and rank[slot, 7] < decision.negative[0]:
                 return True
         return False
 
@@ -173,6 +174,42 @@ def test_half_turn_tie_in_one_beat_takes_the_earlier_candidate():
             and d.positive[1][0] == d.negative[1][0]]
     assert ties
     assert all(d.start == min(d.positive[1], d.negative[1]) for d in ties)
+
+
+def poor_fit_decision(trace):
+    slips = [d for d in trace.decisions if d.error]
+    assert len(slips) == 1
+    return slips[0]
+
+
+def test_poor_fit_outranks_a_step_of_lesser_ambiguity():
+    case = gen_cases.RUNS["poor_fit"]()
+    _, lines, trace, _ = gen_cases.run_case(case)
+    print("\n".join(lines))
+    repaired, _ = gen_cases.report_slips(case, trace)
+    assert repaired == 1
+
+    decision = poor_fit_decision(trace)
+    slot_of = {int(b): s for s, b in enumerate(trace.slot["beat"]) if b >= 0}
+    genuine = (70, 0)
+    view = {name: {position: int(trace.slot[name][slot_of[position[0]], position[1]])
+                   for position in (genuine, decision.start)}
+            for name in ("unwrapped", "ambiguity", "metric", "rank")}
+    assert decision.start != genuine
+    assert (view["unwrapped"][genuine] >= 0) == (view["unwrapped"][decision.start] >= 0)
+    assert view["ambiguity"][genuine] < view["ambiguity"][decision.start]
+    assert view["metric"][genuine] < view["metric"][decision.start]
+    assert view["rank"][decision.start] < view["rank"][genuine]
+
+
+def test_poor_fit_is_missed_on_ambiguity_alone(monkeypatch):
+    # every metric shifted right by 11 is 0
+    monkeypatch.setattr(cpr_model, "METRIC_SHIFT", 11)
+    case = gen_cases.RUNS["poor_fit"]()
+    _, _, trace, _ = gen_cases.run_case(case)
+    repaired, _ = gen_cases.report_slips(case, trace)
+    assert repaired == 0
+    assert poor_fit_decision(trace).start == (70, 0)
 
 
 def test_short_dsp_reset_falls_between_scan_and_decision():
