@@ -38,6 +38,7 @@ class Impairments:
     alternate:  float = 0.0   # degrees, added on even beats and removed on odd
     steps:      tuple = ()    # (symbol index, degrees) phase steps
     bursts:     tuple = ()    # (symbol index, symbols, LSB) added noise
+    pattern:    tuple = ()    # degrees added at each symbol of every lane
 
 
 # -----------------------------------------------------------------------------
@@ -104,6 +105,8 @@ def build_stream(schedule, impairments, seed, pilot_symbol=0):
         phase = phase + np.cumsum(rng.normal(0.0, imp.linewidth, count))
     for at, degrees in imp.steps:
         phase[at:] += degrees
+    if imp.pattern:
+        phase = phase + np.resize(np.array(imp.pattern, dtype=np.float64), count)
     phase = phase.reshape(len(beats), BEAT_SYMBOLS)
     if imp.alternate:
         sign = np.where(np.arange(len(beats)) % 2 == 0, 1.0, -1.0)

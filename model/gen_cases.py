@@ -203,6 +203,21 @@ def case_poor_fit():
                 seed=1319, writes=default_writes(config), slips=[slip])
 
 
+def case_ring_edge():
+    cycles = 900
+    schedule = Schedule(cycles)
+    schedule.traffic(FIRST_BEAT, cycles)
+    schedule.pilots(32)
+    config = Config(loop_enable=0)
+
+    # Rotation 15 fits the phase best, and symbol 0 of every lane sits 15
+    # degrees off the others, so that a ring 5 symbol there lies at the edge of
+    # the middle point's region in that rotation.
+    return Case("ring_edge", cycles, config, schedule,
+                Impairments(phase=40.8, noise=1.0, pattern=(15.0, 0.0, 0.0, 0.0)),
+                seed=1515, writes=default_writes(config))
+
+
 def case_gaps():
     cycles = 1200
     schedule = Schedule(cycles)
@@ -341,6 +356,7 @@ RUNS = {"workload":    case_workload,
         "heavy_noise": case_heavy_noise,
         "slips":       case_slips,
         "poor_fit":    case_poor_fit,
+        "ring_edge":   case_ring_edge,
         "gaps":        case_gaps,
         "dsp_reset":   case_dsp_reset,
         "relock":      case_relock,

@@ -11,9 +11,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import cpr_model
 import gen_cases
-from cpr_model import (LANES, PILOT_HORIZON, REG_ACQ_GAIN, STAGE_DECISION, STAGE_SCAN,
-                       lane_interp, lane_step, measure_loop_latency, spine_quadrants,
-                       wrap1024)
+from cpr_model import (LANES, PILOT_HORIZON, REG_ACQ_GAIN, ROTATIONS, STAGE_DECISION,
+                       STAGE_SCAN, lane_interp, lane_step, measure_loop_latency,
+                       spine_quadrants, wrap1024)
 
 
 def degrees(value):
@@ -210,6 +210,21 @@ def test_poor_fit_is_missed_on_ambiguity_alone(monkeypatch):
     repaired, _ = gen_cases.report_slips(case, trace)
     assert repaired == 0
     assert poor_fit_decision(trace).start == (70, 0)
+
+
+def test_ring_edge_puts_middle_ring_symbols_at_the_region_edge():
+    case = gen_cases.RUNS["ring_edge"]()
+    _, _, trace, _ = gen_cases.run_case(case)
+    beats = np.flatnonzero(trace.slot["beat"] >= 0)
+    theta_d = trace.slot["theta_d"][beats].reshape(-1, LANES, 4)[:, :, 0]
+    ring = trace.slot["ring"][beats].reshape(-1, LANES, 4)[:, :, 0]
+    best = trace.slot["best"][beats]
+
+    # Offset of symbol 0 from the middle point of ring 5 in the lane's rotation.
+    # The point's region ends at 209, and its last 64-wide band starts at 175.
+    offset = wrap1024(theta_d - ROTATIONS[best] - 512)
+    edge = (ring == 5) & (offset >= 175) & (offset <= 209)
+    assert edge.sum() >= 8 * LANES
 
 
 def test_short_dsp_reset_falls_between_scan_and_decision():
