@@ -75,3 +75,18 @@ DR-16  A reset travelling with the data left old NCO angles  high      All beats
        for the first new beats and dm_valid high.                      state reset at the same edge, dm_valid gated    traffic).
                                                                        from the port (section 8.2).
 =====  ====================================================  ========  ==============================================  ==================================================
+
+1.3 Later findings
+------------------
+
+The following table lists the findings made after the RTL was written. Each
+was settled in the specification and the model before the RTL changed.
+
+=====  ====================================================  ========  ==============================================  ==================================================
+ID     Failing case                                          Severity  Fix                                             Covered by
+=====  ====================================================  ========  ==============================================  ==================================================
+DR-17  The record metric reached no decision. The slip scan  medium    A position is ranked by its ambiguity less its  poor_fit run (a slip of poor fit against a
+       ranked positions by the ambiguity of the rotation               record's W_best shifted right by 2, the least   genuine step of lesser ambiguity and the same
+       index alone, so W_best was stored in the record                 rank winning, also for E = 2 (section 6.1).     sign, failing on the earlier rule), test_model
+       SRAMs for every beat and read by no output.                                                                     poor_fit checks.
+=====  ====================================================  ========  ==============================================  ==================================================
