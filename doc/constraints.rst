@@ -231,13 +231,18 @@ In func the hclk tree is free against clk_dsp, since the two clocks are
 asynchronous. In shift both clock muxes pass scan_clk, and a short hclk tree
 then launches the handshake registers too early for the clk_dsp registers
 that capture them, and drives hrdata early against the port's hold budget,
-which counts from scan_clk's mean arrival. The top's ECO stage
-(``flow/scripts/top_eco.tcl``) therefore delays the hclk tree at its root,
+which counts from scan_clk's mean arrival. The top's clock tree stage
+(``flow/scripts/top_cts.tcl``) therefore delays the hclk tree at its root,
 behind the clock mux, by a chain of buffers until the hclk registers' mean
-arrival at SS is within 10 ps of the top's clk_dsp registers'. Its hold
-repair then times the hclk and clk_dsp paths without the two hold false
-paths of section 6, which is how shift sees them; the SDC itself keeps
-them.
+arrival at SS is within 10 ps of the top's clk_dsp registers'. The timing
+repairs on the global routes and on the routed top then time the hclk and
+clk_dsp paths without the two hold false paths of section 6, which is how
+shift sees them. The SDC itself keeps them.
+
+No other register is clocked apart. The tree builds every clock gate clone
+and every group of free registers as an equal sink, and the repairs size,
+buffer and feed data paths only, so each register not named in the table
+must sit within the tolerance of its row.
 
 6 Exceptions
 ============

@@ -2,8 +2,7 @@
 # top_corner_timing.tcl: top timing and clock arrivals at one corner
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/top_corners.tcl
-source [file dirname [info script]]/top_clock_domains.tcl
+source [file dirname [info script]]/top_procs.tcl
 
 set corner $::env(VIEW_CORNER)
 read_corner_libraries [list $corner]

@@ -2,8 +2,7 @@
 # top_cts.tcl: top clock trees, lane and SRAM taps, timing repair
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/top_corners.tcl
-source [file dirname [info script]]/top_clock_domains.tcl
+source [file dirname [info script]]/top_procs.tcl
 
 # The lane pins' latency is set per pin and can't differ by corner, so this
 # session loads SS alone; top_cts_hold.tcl repairs hold at FF after it.
@@ -54,6 +53,28 @@ set host_net [buffer_output [mux_pin hclk] hclk_mux_buffer]
 # three repeaters, so the buffers are held beside the muxes.
 foreach buffer { clk_dsp_mux_buffer hclk_mux_buffer } {
   [$block findInst $buffer] setPlacementStatus FIRM
+}
+
+# Case analysis holds the muxes' select in each mode, so no repair sizes its
+# driver, and an INVx1 drove it to both muxes across the core: 409 ps of
+# slew at SS on the routed wire against the limit of 320 ps. Each inverter
+# or buffer on scan_mode goes to TOP_SELECT_DRIVE.
+set selects 0
+foreach pin [[[$block findBTerm scan_mode] getNet] getITerms] {
+  set driver [$pin getInst]
+  set master [[$driver getMaster] getName]
+  if { [$pin isOutputSignal] || ![regexp {^(INV|BUF)x} $master] } {
+    continue
+  }
+  regsub {^INVx[0-9p]+|^BUFx[0-9p]+f?} $master [string range $master 0 2]x$::env(TOP_SELECT_DRIVE) bigger
+  if { $bigger ne $master } {
+    replace_cell [$driver getName] $bigger
+  }
+  utl::info FLW 158 "scan_mode drives [$driver getName], $master to $bigger"
+  incr selects
+}
+if { $selects == 0 } {
+  utl::error FLW 159 "no inverter or buffer on scan_mode"
 }
 
 # ==============================================================================
@@ -433,6 +454,28 @@ proc pad_tap { head count } {
   return $first
 }
 
+# Up to count pads off the front of a tap's chain; returns the new head and
+# the number removed
+proc unpad_tap { head count } {
+  set removed 0
+  while { $removed < $count && [string match clkmacropad_* [$head getName]] } {
+    set feed   [[$head findITerm A] getNet]
+    set output [[$head findITerm Y] getNet]
+    foreach pin [$output getITerms] {
+      if { ![$pin isOutputSignal] } {
+        set next $pin
+      }
+    }
+    $next disconnect
+    $next connect $feed
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $output
+    set head [$next getInst]
+    incr removed
+  }
+  return [list $head $removed]
+}
+
 # A tap's cells ahead of its tap buffer, from its first
 proc tap_chain { head } {
   set chain {}
@@ -512,32 +555,42 @@ for { set pass 1 } { $pass <= 5 } { incr pass } {
 # Each pass takes the targets from the flops' mean as it then stands. A
 # pin at least half a pad early gets pads ahead of its tap. One more than
 # 15 ps late moves its feed and pads to an earlier tree pin, aimed with the
-# delay measured from the feed's input to the macro pin. The last two
-# passes only pad, since a move's guess can land a pin early.
+# delay measured from the feed's input to the macro pin, less half a pad,
+# since a pin that lands early can be padded and one that lands late can
+# only move again. A late pin with pads loses pads before it moves. The
+# last two passes only pad or unpad. With moves in passes 2 to 5 alone, one
+# SRAM pin ended 46 ps late (runs/top_cts_trunk.rst), so moves go on to
+# pass 8.
 set macro_pad_index 0
 set macro_pins [concat $lane_pins $sram_pins]
 set heads      [concat $lane_heads $sram_heads]
-for { set pass 2 } { $pass <= 7 } { incr pass } {
+for { set pass 2 } { $pass <= 10 } { incr pass } {
   set flop_mean [mean [sink_arrivals $top_flops]]
   set targets   [concat [lrepeat 8 [expr { $flop_mean - $::env(TOP_LANE_INSERTION_SLOW) }]] \
                         [lrepeat 20 [expr { $flop_mean - $::env(TOP_SRAM_LEAD) }]]]
   set points    [tap_points $dsp_net]
   set padded    0
+  set unpadded  0
   set moved     0
   set new_heads {}
   foreach pin $macro_pins head $heads target $targets {
     set arrival [pin_arrival $pin]
     set early   [expr { $target - $arrival }]
+    set late    [expr { -$early }]
     if { $early >= $::env(TOP_SKEW_BUFFER_DELAY) / 2.0 } {
       set count [expr { int($early / $::env(TOP_SKEW_BUFFER_DELAY) + 0.5) }]
       set head  [pad_tap $head $count]
       incr padded $count
-    } elseif { -$early > 15.0 && $pass <= 5 } {
+    } elseif { $late >= $::env(TOP_SKEW_BUFFER_DELAY) / 2.0 && [string match clkmacropad_* [$head getName]] } {
+      lassign [unpad_tap $head [expr { int($late / $::env(TOP_SKEW_BUFFER_DELAY) + 0.5) }]] head count
+      incr unpadded $count
+    } elseif { $late > 15.0 && $pass <= 8 } {
       set input [$head findITerm A]
       lassign [pin_centre $input] hx hy
       lassign [pin_centre $pin] x y
       set fixed [expr { $arrival - [pin_arrival $input] - $tap_delay_per_um * [microns [expr { abs($x - $hx) + abs($y - $hy) }]] }]
-      lassign [best_point $points $x $y [expr { $target - $fixed }]] net px py
+      set aim   [expr { $target - $fixed - $::env(TOP_SKEW_BUFFER_DELAY) / 2.0 }]
+      lassign [best_point $points $x $y $aim] net px py
       $input disconnect
       $input connect $net
       foreach cell [tap_chain $head] {
@@ -548,9 +601,9 @@ for { set pass 2 } { $pass <= 7 } { incr pass } {
     lappend new_heads $head
   }
   set heads $new_heads
-  utl::info FLW 153 [format "pass %d: top flops' mean %.1f ps, %d pads added, %d taps moved" \
-    $pass $flop_mean $padded $moved]
-  if { $padded + $moved == 0 } {
+  utl::info FLW 153 [format "pass %d: top flops' mean %.1f ps, %d pads added, %d removed, %d taps moved" \
+    $pass $flop_mean $padded $unpadded $moved]
+  if { $padded + $unpadded + $moved == 0 } {
     break
   }
   detailed_placement
@@ -572,8 +625,63 @@ report_sinks "lane pins" $lane_pins
 report_sinks "SRAM pins" $sram_pins
 
 # ==============================================================================
+# hclk balance for shift
+# ==============================================================================
+
+# In shift both muxes pass scan_clk, and the hclk tree, much shorter than
+# the clk_dsp tree, launches into the clk_dsp registers on the chains that
+# cross. A chain of TOP_HCLK_DELAY_BUFFER ahead of hclk_mux_buffer brings
+# the hclk registers' mean arrival to within TOP_HCLK_BALANCE_TOLERANCE of
+# the clk_dsp registers' at SS. In func the two clocks are asynchronous, so
+# the delay costs no path.
+# Arrivals count from each mux's output, since in shift both muxes take
+# scan_clk from one net and the ports' own wires play no part.
+
+set host_flops {}
+foreach inst [dict get [clock_sinks $host_net] flops] {
+  lappend host_flops [$inst findITerm CLK]
+}
+set hclk_master [[ord::get_db] findMaster $::env(TOP_HCLK_DELAY_BUFFER)]
+set hclk_root   [[$block findInst hclk_mux_buffer] findITerm A]
+set hclk_target [expr { [mean [sink_arrivals $top_flops]] - [pin_arrival [mux_pin clk_dsp]] }]
+set hclk_chain  0
+while { 1 } {
+  set host [expr { [mean [sink_arrivals $host_flops]] - [pin_arrival [mux_pin hclk]] }]
+  if { $host >= $hclk_target - $::env(TOP_HCLK_BALANCE_TOLERANCE) } {
+    break
+  }
+  if { $hclk_chain >= $::env(TOP_HCLK_DELAY_LIMIT) } {
+    utl::error FLW 148 [format "hclk registers at %.1f ps after %d delay buffers, target %.1f ps" \
+      $host $hclk_chain $hclk_target]
+  }
+  set buffer [add_buffer $hclk_master hclk_delay_$hclk_chain {*}[[$hclk_root getInst] getLocation] \
+                [$hclk_root getNet]]
+  $hclk_root disconnect
+  $hclk_root connect [[$buffer findITerm Y] getNet]
+  set hclk_root [$buffer findITerm A]
+  incr hclk_chain
+}
+utl::info FLW 149 [format "hclk registers at %.1f ps after %d delay buffers, clk_dsp registers at %.1f ps (SS)" \
+  $host $hclk_chain $hclk_target]
+detailed_placement
+estimate_parasitics -placement
+report_sinks "hclk flops" $host_flops
+
+# ==============================================================================
 # Repair
 # ==============================================================================
+
+# Each gate's enable and test enable now fan out to all its clones across
+# the unit: one NAND2 drove 49 clone enables at 699 ps of slew, 151 ps short
+# of setup. Slew and load are repaired first, with scan_en freed at its
+# shift-mode delay so that its net is buffered too.
+set enable [get_ports $::env(SCAN_ENABLE)]
+unset_case_analysis $enable
+set_input_delay {*}[at_mean_arrival clk_dsp] -min 30 $enable
+repair_design -slew_margin $::env(TOP_REPAIR_SLEW_MARGIN) -cap_margin $::env(TOP_REPAIR_SLEW_MARGIN)
+set_case_analysis 0 $enable
+detailed_placement
+estimate_parasitics -placement
 
 # The clock gates' enables from the ports are checked at the gates, ahead of
 # the registers' mean arrival by their gated branch; repair can't close

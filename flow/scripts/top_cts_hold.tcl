@@ -2,7 +2,7 @@
 # top_cts_hold.tcl: hold repair of the top's tree at FF
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/top_corners.tcl
+source [file dirname [info script]]/top_procs.tcl
 
 read_corner_libraries { fast }
 read_db $::env(STAGE_OUTPUT)

@@ -2,7 +2,7 @@
 # top_detail_route.tcl: top antenna repair and detailed routing
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/top_corners.tcl
+source [file dirname [info script]]/top_procs.tcl
 
 read_corner_libraries { slow }
 read_db $::env(STAGE_INPUT)
@@ -12,7 +12,7 @@ estimate_parasitics -placement
 read_top_constraints
 set_dont_use $::env(DONT_USE)
 
-set name 5_2_detail_route
+set name [eco_stage_name]
 
 # ==============================================================================
 # Antennas on the global routes

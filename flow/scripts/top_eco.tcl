@@ -1,24 +1,8 @@
 # -----------------------------------------------------------------------------
-# top_eco.tcl: first timing and electrical ECO of the top
+# top_eco.tcl: slew, setup and hold on the routed top's extraction
 # -----------------------------------------------------------------------------
-# The routed top missed (runs/top_final.rst):
-#   - slew on the clock gate clones' SE and ENA pins, whose nets were not
-#     repaired after cloning;
-#   - setup on those enables, hold between the ingress and ring registers;
-#   - hold in shift mode, where both clock muxes pass scan_clk and the hclk
-#     tree, about 375 ps shorter than the clk_dsp tree, launches into the
-#     clk_dsp registers, and output hold of hrdata against scan_clk.
-# This stage delays the hclk tree at its root to the clk_dsp registers' mean
-# arrival, repairs slew, setup and hold on the extracted parasitics at SS
-# and FF, legalises the new and resized cells alone, and routes again only
-# the nets whose pins changed or moved.
-# In the flow this stage runs on the global routes, ahead of the single
-# detailed route: with STAGE_SPEF empty it reads parasitics estimated from
-# the global routes and keeps the updated global routes (top_corners.tcl).
-# The history above is that of its first runs, on the routed top.
 
-source [file dirname [info script]]/top_corners.tcl
-source [file dirname [info script]]/top_clock_domains.tcl
+source [file dirname [info script]]/top_procs.tcl
 
 read_corner_libraries { slow fast }
 read_db $::env(STAGE_INPUT)
@@ -29,37 +13,7 @@ read_eco_parasitics
 set block [ord::get_db_block]
 set name  [eco_stage_name]
 
-# ==============================================================================
-# Constraints
-# ==============================================================================
-
-# In func, hclk and clk_dsp are asynchronous and their hold checks are false
-# paths. In shift both muxes pass scan_clk, so the same paths are paths of
-# one clock with both trees' latency; the ECO times their hold in func
-# without the two false paths, which holds them for shift as well. The
-# setup side keeps its -ignore_clock_latency maximum delay. The copy lives
-# in the build folder and is read only here.
-set source [open $::env(TOP_SDC)]
-set lines  [split [read $source] "\n"]
-close $source
-set kept    {}
-set dropped 0
-foreach line $lines {
-  if { [regexp {^set_false_path -hold -from \[get_clocks (hclk|clk_dsp)\] -to \[get_clocks (hclk|clk_dsp)\]} $line] } {
-    incr dropped
-  } else {
-    lappend kept $line
-  }
-}
-if { $dropped != 2 } {
-  utl::error FLW 190 "$dropped hold false paths between hclk and clk_dsp in $::env(TOP_SDC), not 2"
-}
-set eco_sdc $::env(WORK_DIR)/$name.sdc
-set copy [open $eco_sdc w]
-puts $copy [join $kept "\n"]
-close $copy
-set ::env(TOP_SDC) $eco_sdc
-read_top_constraints
+read_repair_constraints $name
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
@@ -68,213 +22,157 @@ set_global_routing_layer_adjustment $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX
   $::env(ROUTE_ADJUSTMENT)
 
 proc report_state { label } {
-  utl::info FLW 191 [format "%-14s setup %8.1f ps  TNS %10.1f ps  hold %8.1f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  set hold_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+                            -endpoint_path_count 1 -slack_max $::env(TOP_ECO_HOLD_MARGIN)]]
+  utl::info FLW 276 [format "%-16s setup %8.1f ps  TNS %10.1f ps  hold %8.1f ps, %5d endpoints under the margin" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] $hold_ends]
 }
 
-# ==============================================================================
-# Snapshot of cells and connections
-# ==============================================================================
-
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] \
-    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-
-proc net_pins { net } {
-  set pins {}
-  foreach pin [$net getITerms] {
-    lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+# The worst hold endpoints at FF, for comparison with the final reports
+proc report_worst_hold { label count } {
+  set paths [find_timing_paths -path_delay min -corner fast \
+               -group_path_count $count -endpoint_path_count 1]
+  foreach path $paths {
+    # The property is in the constraints' unit (ps).
+    utl::info FLW 285 [format "%-16s FF hold %7.1f ps into %s" $label \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
-  foreach port [$net getBTerms] {
-    lappend pins [$port getName]
-  }
-  return [lsort $pins]
 }
 
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  dict set before_nets [$net getName] [net_pins $net]
-}
-
+eco_snapshot
 report_state "routed"
+report_worst_hold "routed" 12
 global_route -start_incremental
 
 # ==============================================================================
-# hclk tree delayed at its root
+# 1. Slew and setup where they miss
 # ==============================================================================
 
-proc sta_pin { pin } {
-  return [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+if { $slew_misses + $cap_misses > 0 } {
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
 }
-
-proc mean_arrival { pins } {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr { $sum + [get_property [sta_pin $pin] arrival_max_rise] }]
+utl::info FLW 277 "$slew_misses slew and $cap_misses capacitance misses before repair, [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] after"
+# A driver still over the slew limit goes one drive strength up in its
+# own family, up to three steps while its pin stays over. repair_design's
+# own estimate of a wire reads less than the extraction, and once left an
+# INVx1 into a lane's beat_data pin at 321.0 ps against 320 ps
+# (runs/top_chain_final.rst). A net that repair_design split has no
+# parasitics until it is routed and extracted.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
   }
-  return [expr { $sum / [llength $pins] }]
-}
-
-proc port_arrival { port } {
-  set arrivals {}
-  foreach pin [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"] {
-    lappend arrivals [get_property $pin arrival_max_rise]
+  set pins [lsort -unique $pins]
+  if { [llength $pins] == 0 && [sta::max_slew_violation_count] > 0 } {
+    utl::error FLW 290 "[sta::max_slew_violation_count] slew misses, but no pin read from the report"
   }
-  return [tcl::mathfunc::min {*}$arrivals]
+  return $pins
 }
-
-set dsp_pins {}
-foreach inst [dict get [clock_sinks [mux_output clk_dsp]] flops] {
-  lappend dsp_pins [$inst findITerm CLK]
-}
-set host_pins {}
-foreach inst [dict get [clock_sinks [mux_output hclk]] flops] {
-  lappend host_pins [$inst findITerm CLK]
-}
-
-# The chain goes in ahead of the buffer that the tree's stage put beside
-# the hclk mux, each new stage nearest the mux.
-set root [[$block findInst hclk_mux_buffer] findITerm A]
-if { $root eq "NULL" } {
-  utl::error FLW 192 "no hclk_mux_buffer in [$block getName]"
-}
-set master [[ord::get_db] findMaster $::env(TOP_HCLK_DELAY_BUFFER)]
-set target [expr { [mean_arrival $dsp_pins] - [port_arrival clk_dsp] }]
-set chain  0
-while { 1 } {
-  set host [expr { [mean_arrival $host_pins] - [port_arrival hclk] }]
-  if { $host >= $target - $::env(TOP_HCLK_BALANCE_TOLERANCE) } {
+set upsized 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set pins [slew_violators]
+  if { [llength $pins] == 0 } {
     break
   }
-  if { $chain >= $::env(TOP_HCLK_DELAY_LIMIT) } {
-    utl::error FLW 193 [format "hclk registers at %.1f ps after %d delay buffers, target %.1f ps" $host $chain $target]
-  }
-  set inst [odb::dbInst_create $block $master hclk_delay_$chain]
-  $inst setLocation {*}[[$root getInst] getLocation]
-  $inst setPlacementStatus PLACED
-  set out [odb::dbNet_create $block hclk_delay_${chain}_out]
-  $out setSigType CLOCK
-  set feed [$root getNet]
-  $root disconnect
-  $root connect $out
-  [$inst findITerm A] connect $feed
-  [$inst findITerm Y] connect $out
-  set root [$inst findITerm A]
-  incr chain
-}
-utl::info FLW 194 [format "hclk registers at %.1f ps after %d delay buffers, clk_dsp registers at %.1f ps (SS)" \
-  $host $chain $target]
-report_state "hclk delayed"
-
-# ==============================================================================
-# Repair
-# ==============================================================================
-
-# scan_en is freed with its shift-mode delay, so that its own slew and the
-# SE pins' hold are seen too.
-set enable [get_ports $::env(SCAN_ENABLE)]
-unset_case_analysis $enable
-set_input_delay {*}[at_mean_arrival clk_dsp] -min 30 $enable
-
-repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
-report_state "slew repaired"
-repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN) -max_passes $::env(TOP_SETUP_PASSES) -verbose
-report_state "setup repaired"
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
-report_state "hold repaired"
-set_case_analysis 0 $enable
-
-# ==============================================================================
-# Legal placement of new and resized cells alone
-# ==============================================================================
-
-set added   0
-set resized 0
-set held    {}
-foreach inst [$block getInsts] {
-  set key [$inst getName]
-  if { ![dict exists $before_cells $key] } {
-    incr added
-    continue
-  }
-  if { [lindex [dict get $before_cells $key] 0] ne [[$inst getMaster] getName] } {
-    incr resized
-    continue
-  }
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-utl::info FLW 195 "$added cells added and $resized resized; [llength $held] held in place"
-
-set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ==============================================================================
-# Nets to route again
-# ==============================================================================
-
-set moved {}
-foreach inst [$block getInsts] {
-  set key [$inst getName]
-  if { ![dict exists $before_cells $key] } {
-    dict set moved $key 1
-    continue
-  }
-  lassign [dict get $before_cells $key] old_master old_location old_orient
-  if { $old_master ne [[$inst getMaster] getName] || $old_location ne [$inst getLocation] \
-         || $old_orient ne [$inst getOrient] } {
-    dict set moved $key 1
-  }
-}
-
-set rerouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set changed [expr { ![dict exists $before_nets [$net getName]] ||
-                      [dict get $before_nets [$net getName]] ne [net_pins $net] }]
-  if { !$changed } {
-    foreach pin [$net getITerms] {
-      if { [dict exists $moved [[$pin getInst] getName]] } {
-        set changed 1
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if { $inst eq "NULL" } {
+      utl::error FLW 287 "$pin over the slew limit: no instance [file dirname $pin]"
+    }
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(.*x)(\d+)(_ASAP7_75t_\w+)$} $master -> stem size tail] } {
+      utl::warn FLW 288 "$pin over the slew limit: $master has no drive strength in its name, left"
+      continue
+    }
+    set bigger ""
+    foreach next { 2 3 4 5 6 8 } {
+      if { $next > $size && [[ord::get_db] findMaster $stem$next$tail] ne "NULL" } {
+        set bigger $stem$next$tail
         break
       }
     }
-  }
-  if { $changed && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    if { $bigger eq "" } {
+      utl::warn FLW 288 "$pin over the slew limit: no larger $master, left"
+      continue
+    }
+    replace_cell [$inst getName] $bigger
+    utl::info FLW 289 "$pin over the slew limit: [$inst getName] $master to $bigger"
+    incr upsized
   }
 }
-utl::info FLW 196 "[dict size $moved] cells new, resized or moved; wires of $rerouted nets removed"
+report_check_types -max_slew -max_capacitance -violators
+if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(TOP_ECO_SETUP_MARGIN) } {
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_passes $::env(TOP_SETUP_PASSES) -verbose
+}
+report_state "slew, setup"
+
+# ==============================================================================
+# 2. Hold at a small margin
+# ==============================================================================
+
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+report_state "hold repaired"
+report_worst_hold "hold repaired" 5
+lassign [eco_hold_buffers] hold_count hold_area
+utl::info FLW 278 [format "%d hold buffers added, %.2f um2" $hold_count $hold_area]
+
+# ==============================================================================
+# 3. Legal placement of new and resized cells alone
+# ==============================================================================
+
+lassign [eco_place_new_cells $::env(CELL_PAD_DETAIL)] added resized held
+utl::info FLW 279 "$added cells added and $resized resized; $held held in place"
+
+# ==============================================================================
+# 4. Nets to route again
+# ==============================================================================
+
+# The nets of every cell within 1 um across and 0.3 um up or down of a new,
+# resized or moved cell, or of a cell on a net that the repairs left
+# without wires, lose their wires too, so that the router reaches their
+# pins afresh (DRT-1231 beside new cells, runs/top_eco6.rst).
+set moved   [eco_moved_cells]
+set centres $moved
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" } {
+    foreach pin [$net getITerms] {
+      dict set centres [[$pin getInst] getName] 1
+    }
+  }
+}
+set neighbours [eco_neighbours $centres 1.0 0.3]
+lassign [eco_unroute_changed $neighbours] rerouted unrouted
+utl::info FLW 280 "[dict size $moved] cells new, resized or moved, [dict size $neighbours] with the cells of unrouted nets and their neighbours; wires of $rerouted nets removed, $unrouted changed nets already without"
 
 global_route -end_incremental -congestion_report_file $::env(WORK_DIR)/reports/$name.congestion.rpt
 
+lassign [eco_unroute_bar_nets $::env(TOP_MIN_ROUTING_LAYER)] bar_nets bar_vias
+utl::info FLW 281 "$bar_nets nets with $bar_vias vias on long pin bars away from their access points, wires removed"
+
 # ==============================================================================
-# Detailed routing of the changed nets
+# 5. Detailed routing of the changed nets
 # ==============================================================================
 
 eco_detailed_route $name
 
 set summary [open $::env(WORK_DIR)/reports/$name.summary w]
-puts $summary [format "%-22s %d" hclk_delay_buffers $chain]
+puts $summary [format "%-22s %d" slew_misses_before $slew_misses]
+puts $summary [format "%-22s %d" drivers_upsized    $upsized]
+puts $summary [format "%-22s %d" hold_buffers_added $hold_count]
 puts $summary [format "%-22s %d" cells_added        $added]
 puts $summary [format "%-22s %d" cells_resized      $resized]
-puts $summary [format "%-22s %d" nets_rerouted      $rerouted]
+puts $summary [format "%-22s %d" nets_rerouted      [expr { $rerouted + $unrouted }]]
+puts $summary [format "%-22s %d" bar_nets_rerouted  $bar_nets]
 close $summary
 
 global_connect

@@ -2,7 +2,7 @@
 # top_global_route.tcl: top global routing under the M7 bus stripes
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/top_corners.tcl
+source [file dirname [info script]]/top_procs.tcl
 
 read_corner_libraries { slow fast }
 read_db $::env(STAGE_INPUT)
@@ -49,36 +49,6 @@ set overflow "unknown"
 regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow
 set wire "unknown"
 regexp -nocase -line {total wirelength:?\s+([\d.]+)} $route_log -> wire
-
-# ==============================================================================
-# Repair on the routes
-# ==============================================================================
-
-# The routes cost 80 ps of setup and 50 ps of hold against the placement
-# estimate, at the clock gates' enables, the demapper outputs and the scan
-# hops. Both corners are loaded, since the lane views carry their own tree.
-set_dont_use $::env(DONT_USE)
-set_placement_padding -global -left $::env(CELL_PAD_DETAIL) -right $::env(CELL_PAD_DETAIL)
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN) -max_passes $::env(TOP_SETUP_PASSES) -verbose
-
-# Shift-mode hops are held too: scan_en is freed with its shift-mode delay.
-set enable [get_ports $::env(SCAN_ENABLE)]
-unset_case_analysis $enable
-set_input_delay {*}[at_mean_arrival clk_dsp] -min 30 $enable
-set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) -verbose
-set hold_added [expr { [llength [$block getInsts]] - $before }]
-set_case_analysis 0 $enable
-
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(WORK_DIR)/reports/$name.repair_congestion.rpt
-utl::info FLW 162 "$hold_added cells added by hold repair on the routes"
 
 # ==============================================================================
 # Timing

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/top_load.tcl
-source [file dirname [info script]]/top_clock_domains.tcl
+source [file dirname [info script]]/top_procs.tcl
 set_dont_use $::env(DONT_USE)
 
 set first_chain 64
