@@ -111,6 +111,12 @@ Run                       Stage             WNS (ps)  TNS (ps)  Hold      Overfl
 ``make_signoff_resumed``  seventh ECO,      +20.6     0.0       +17.7     0         0      5,245.1
                           detailed route,
                           signoff
+``top_stages``            lane detailed     0.0       0.0       +14.3     0         0      5,431.2
+                          route, signoff
+``top_stages``            clock tree        -19.4     -153.6    +11.3     -         0      5,114.4
+``top_stages``            global route      -51.2     -1,633.0  +7.2      0         -      5,114.4
+``top_stages``            repair on global  -39.2     -888.5    +15.5     0         -      5,243.6
+                          routes
 ========================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -179,6 +185,15 @@ hold (+3.4 ps at FF in func, +2.6 ps in shift) and the slew pin; with the
 rows removed its slack and electrical groups pass, and the IR 'tool:' row
 stays open. The project's checks still miss insertion (666.4 ps), skew
 (153.7 ps), flat hold (-4.4 ps) and the top cells' IR drop (2.116%).
+
+``top_stages`` records the top's flow folded into its stages on the new
+netlist of the slip unit, with one repair on the global routes, one
+detailed route and one ECO on the extraction, and the stages up to the
+repair on the global routes: the clock stays inside its limits there, and
+setup misses by 39.2 ps on the ingress port gate's enables, which come
+straight from the ports. ``top_grid`` compares grid variants under the
+lanes' current, from which the grid gained M6 every 2.7 um and a second M7
+strap in each bus gap.
 
 ``top_cts_trunk`` traces the 15 delay buffers on the top's clock trunk to
 the tree builder's macro tree for the clones and its balancing to the latest

@@ -1,0 +1,122 @@
+=================================
+Top flow folded into its stages
+=================================
+
+Change
+======
+
+The top had seven ECO stages, four of them on the global routes, which
+joined grid rails, moved clock gates, clocked registers from earlier tree
+nets, split leaf nets, delayed port registers and the hclk root, each with
+its own copy of the shared procedures. Commit 1bc5edb folds each piece into
+its stage and keeps one repair on the global routes, one detailed route and
+one ECO on the routed, extracted database. The following table gives what
+each removed stage did and where that work is now.
+
+=================  ==========================================  ==========================================
+Removed stage      Work                                        Now
+=================  ==========================================  ==========================================
+``5_2_eco``        hclk root delayed for shift; slew, setup    hclk balance in the tree stage, measured
+                   and hold in func and shift                  from the mux outputs; repair in
+                                                               ``5_2_repair``
+``5_3_eco2``       M5 straps joined to the rails at the        joins in the grid stage (10 straps);
+                   lanes' halo edges; port register gates      gate moves dropped, since the tree hangs
+                   clocked later or fed earlier; feeds for     every clone as an equal sink; feeds in
+                   late gate enables; late gates clocked       ``5_2_repair``; gate delays dropped
+                   later
+``5_4_eco3``       the register that launches the ingress      dropped (an offset outside the schedule)
+                   gate enables clocked from an earlier net
+``5_5_eco4``       leaf nets split; early port registers       split and port delays dropped; select
+                   delayed; hold buffers removed; mux select   driver in the tree stage; slew and hold in
+                   driver sized up                             ``5_2_repair``
+``5_6_detail_``    detailed route                              ``5_3_detail_route``
+``route``
+``5_8_eco5``       slew, setup and hold on the extraction,     ``5_5_eco``
+                   routed by the next stage
+``5_10_eco6``      port registers moved, shift hold, route     moves dropped; shift hold in ``5_5_eco``
+``5_12_eco7``      slew, setup and hold, func and shift,       ``5_5_eco``
+                   route
+=================  ==========================================  ==========================================
+
+The procedures that the stages share (corner libraries, repair
+constraints, ECO snapshot, legal placement of new cells, nets to route
+again) are in ``flow/scripts/top_procs.tcl``. No stage clocks a register
+apart from its group, so the written schedule (Kemmerer-CPR timing
+constraints, section 5) is the built one.
+
+Three further changes came with the fold. The grid has M6 every 2.7 um and
+both nets on M7 in each bus gap (``runs/top_grid.rst``). The tree stage
+repairs slew ahead of its setup repair, since cloned gates spread one
+enable net over a unit (a NAND2 drove 49 clone enables at 699 ps of slew).
+A macro tap that ends late loses pads before it moves, and moves aim half a
+pad early.
+
+Run
+===
+
+``make final-top`` from an empty top build folder at commit 1bc5edb, on the
+new netlist of the slip unit (commit 07f5f9a), with the lane built in the
+same folder at the pinned threads. The figures are the stage's corner
+reports at SS and FF (func constraints).
+
+=======================  ========  ===================================================
+Stage                    Time      Figures
+=======================  ========  ===================================================
+Lane, to its views       4,419 s   the top's synthesis and placement ran beside its route
+``1_synth`` to           1,226 s   synthesis 100 s, grid 569 s, global placement
+``4_1_scan_stitch``                357 s
+``4_2_cts``              375 s     top flops 529.0 / 545.5 ps (mean, latest), lane
+                                   flops up to 539.0 ps, skew 31.3 ps at SS; setup
+                                   -19.4 ps, hold +11.3 / +9.9 ps; hclk behind 13
+                                   delay buffers
+``5_1_global_route``     208 s     overflow 0, 851,444 um; setup -51.2 ps, hold
+                                   -18.1 ps at FF
+``5_2_repair``           592 s     setup -39.2 ps, hold +15.5 / +8.6 ps; 766 hold
+                                   buffers (55.8 um2); latest top flop 574.7 ps,
+                                   latest lane flop 564.2 ps, skew 43.0 / 63.6 ps
+``5_3_detail_route``     running
+=======================  ========  ===================================================
+
+The lane's signoff run (``signoff run signoff/cpr_lane.toml -j 4 --record``,
+beside the top's tree stage) gave SIGNOFF PASS with setup +4.3 ps at SS and
+hold +2.5 ps at FF (+14.3 ps at SS), the figures of the first run of ``make
+signoff`` (``runs/make_signoff.rst``) to the last digit, against +4.8 and
++3.3 ps on the machine of ``make_signoff_resumed.rst``. The lane's sources
+are unchanged since commit 338f5e6, so the difference follows the machine.
+
+Against the earlier tree's flow build (``runs/top_cts_trunk.rst``), the
+stages from the tree to the end of the repair on the global routes took
+1,175 s instead of 1,931 s, and there are now 1,580 hold buffers after the
+tree (388 at SS, 1,192 at FF) and 766 after the repair.
+
+Setup
+=====
+
+The repair on the global routes leaves setup at -42.7 ps on the enables of
+the ingress port gate's clones, from the dsp_rst_n and eq_valid ports::
+
+    Startpoint: dsp_rst_n (input port clocked by clk_dsp)
+    Endpoint: u_ingress_u_port_gate_u_cell_clone_89
+    355.00  926.48 v input external delay
+    ... u_ingress/_4845_/Y (NAND2x2) and six buffers to the clones
+    473.75 1362.64   clock network delay (propagated)
+                                -42.73   slack (VIOLATED)
+
+The port gate's enable is ``eq_valid | ~dsp_rst_n`` straight from the
+ports. Each clone is checked at its own clock pin, about 78 ps ahead of its
+registers, and the enable reaches at least 92 clones across the
+ingress in about 260 ps of buffers. The earlier flow met these paths only
+by clocking the port gates later, an offset outside the schedule. A fix
+must either schedule that offset for the ingress port registers (the
+constraints' header, Kemmerer-CPR timing constraints section 5, and
+signoff's offset list) or take the enable from registered copies of the
+two inputs, which is an RTL change. Neither is in this build.
+
+Not run or not checked
+======================
+
+- Detailed routing, the ECO on the extraction, the final top and sign-off
+  of this build had not ended when this page was written; the README says
+  how far it went.
+- The hclk balance is measured from the mux outputs at SS, not in shift
+  with scan_clk.
