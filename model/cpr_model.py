@@ -53,6 +53,7 @@ STAGE_QUADRANT  = LANE_OFFSET + 18
 STAGE_LANE_OUT  = LANE_OFFSET + 26
 STAGE_DECISION  = 30    # places the status change only; status reads allow slack
 STAGE_DM        = 32
+RESET_DELAY     = 3     # reset copy that clears every register from stage 3 on
 
 # register map
 REG_ID          = 0x000
@@ -326,13 +327,13 @@ class CprModel:
         rst_n = stim.dsp_rst_n.astype(np.int64)
         valid = (stim.eq_valid & rst_n).astype(np.int64)
 
-        # a low sample at edge e flushes every stage-3-and-later register at e + 3,
-        # and a beat also stops where the run ends
+        # a low sample at edge e flushes every stage-3-and-later register at
+        # e + RESET_DELAY, and a beat also stops where the run ends
         next_low = np.full(cycles + 1, cycles, dtype=np.int64)
         for t in range(cycles - 1, -1, -1):
             next_low[t] = t if rst_n[t] == 0 else next_low[t + 1]
         slots = np.arange(cycles)
-        kill = np.minimum(next_low[np.minimum(slots + 1, cycles)] + 3, cycles) - slots
+        kill = np.minimum(next_low[np.minimum(slots + 1, cycles)] + RESET_DELAY, cycles) - slots
 
         epoch = np.cumsum(rst_n == 0)
         trace.slot["valid"] = valid
@@ -436,7 +437,7 @@ class CprModel:
             P, f, p_a, i_a, p_b = new_P, new_f, new_p_a, new_i_a, new_p_b
             locked, lock_run = new_locked, new_run
 
-            if self._reset_copy(trace, t, 3) == 0:
+            if self._reset_copy(trace, t, RESET_DELAY) == 0:
                 P = f = p_a = i_a = p_b = 0
                 locked = lock_run = 0
                 base_reg = np.zeros(LANES, dtype=np.int64)
@@ -697,7 +698,7 @@ class CprModel:
                 state["pilots"] = min(state["pilots"] + 1, 0xFFFF)
                 if decision.error:
                     state["slips"] = min(state["slips"] + 1, 0xFFFF)
-            if self._reset_copy(trace, t, 3) == 0:
+            if self._reset_copy(trace, t, RESET_DELAY) == 0:
                 state = {"qc": 0, "qc_valid": 0, "slips": 0, "pilots": 0}
             qc[t], qc_valid[t] = state["qc"], state["qc_valid"]
             slips[t], pilots[t] = state["slips"], state["pilots"]

@@ -15,8 +15,8 @@ from channel import Impairments, Schedule, build_stream
 from cpr_model import (BEAT_SYMBOLS, CONFIG_REGISTERS, LANES, RESET_VALUES,
                        REG_ACQ_GAIN, REG_CONTROL, REG_FREQUENCY, REG_ID,
                        REG_LOCK_CONFIG, REG_PILOT_COUNT, REG_SLIP_COUNT,
-                       REG_STATUS, REG_TRACK_GAIN, STAGE_LANE_OUT, WRITE_MASKS, Config,
-                       CprModel, wrap1024)
+                       REG_STATUS, REG_TRACK_GAIN, RESET_DELAY, STAGE_LANE_OUT,
+                       STAGE_SCAN, WRITE_MASKS, Config, CprModel, wrap1024)
 
 ROOT          = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES         = os.path.join(ROOT, "tests", "cases")
@@ -36,6 +36,11 @@ HRESET_SETTLE = 40
 
 # 53 degrees maps ring 1 onto itself and blurs the window, so slips use 56
 SLIP_DEGREES  = 56.0
+
+# A reset sampled this many cycles after a pilot mark flushes the pilot's beat
+# midway between its scan and its lane output, while its acceptance waits in
+# the slip pipeline for the pilot symbol.
+PILOT_FLUSH   = (STAGE_SCAN + STAGE_LANE_OUT) // 2 - RESET_DELAY
 
 WRITE, READ, HRESET, READ_EITHER, ALTERNATIVE = 1, 2, 3, 4, 5
 
@@ -246,10 +251,9 @@ def case_dsp_reset():
     schedule.pilots(32, first=5, start=641, stop=1100)
     schedule.pilots(32, first=3, start=1140)
 
-    # A one-cycle reset 21 cycles after a pilot mark falls while its acceptance
-    # is still in the slip pipeline.
+    # one-cycle reset while an accepted pilot is being decided
     marks = np.flatnonzero(schedule.pilot)
-    schedule.reset(int(marks[marks > 1380][0]) + 21, 1)
+    schedule.reset(int(marks[marks > 1380][0]) + PILOT_FLUSH, 1)
 
     config = Config(pilot_symbol=2, lock_threshold=0xFFFF)
     beats = np.flatnonzero(schedule.valid)

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import cpr_model
 import gen_cases
-from cpr_model import (LANES, PILOT_HORIZON, REG_ACQ_GAIN, ROTATIONS, STAGE_DECISION,
+from cpr_model import (LANES, PILOT_HORIZON, REG_ACQ_GAIN, ROTATIONS, STAGE_LANE_OUT,
                        STAGE_SCAN, lane_interp, lane_step, measure_loop_latency,
                        spine_quadrants, wrap1024)
 
@@ -232,7 +232,7 @@ def test_short_dsp_reset_falls_between_scan_and_decision():
     _, _, trace, _ = gen_cases.run_case(case)
     kill = trace.slot["kill"]
     pilots = np.flatnonzero(trace.slot["pilot"])
-    assert any(STAGE_SCAN < kill[slot] <= STAGE_DECISION for slot in pilots)
+    assert any(STAGE_SCAN < kill[slot] < STAGE_LANE_OUT for slot in pilots)
 
 
 def test_relock_writes_acq_gain_alone_and_loses_lock():
