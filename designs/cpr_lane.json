@@ -41,9 +41,9 @@
       "+test=alternate",
       "+test=heavy_noise",
       "+test=slips",
-      "+test=gaps",
       "+test=dsp_reset",
       "+test=relock",
+      "+test=lock_loss",
       "+test=ahb_reset",
       "+test=registers"
     ]

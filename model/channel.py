@@ -76,6 +76,13 @@ class Schedule:
     def beat_cycles(self):
         return np.flatnonzero(self.valid)
 
+    @classmethod
+    def joined(cls, schedules):
+        joined = cls(sum(s.cycles for s in schedules), reset_cycles=0)
+        for name in ("rst_n", "valid", "pilot"):
+            setattr(joined, name, np.concatenate([getattr(s, name) for s in schedules]))
+        return joined
+
 
 # -----------------------------------------------------------------------------
 # Stream
@@ -139,3 +146,12 @@ def build_stream(schedule, impairments, seed, pilot_symbol=0):
     channel_phase = np.zeros((cycles, BEAT_SYMBOLS))
     channel_phase[beats] = phase
     return Stream(stimulus=stim, transmitted=transmitted, phase=channel_phase)
+
+
+def join_streams(streams):
+    parts = [s.stimulus for s in streams]
+    stim = Stimulus(**{name: np.concatenate([getattr(p, name) for p in parts])
+                       for name in ("dsp_rst_n", "eq_valid", "eq_pilot", "eq_i", "eq_q")})
+    return Stream(stimulus=stim,
+                  transmitted=np.concatenate([s.transmitted for s in streams]),
+                  phase=np.concatenate([s.phase for s in streams]))

@@ -11,7 +11,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from channel import Impairments, Schedule, build_stream
+from channel import Impairments, Schedule, build_stream, join_streams
 from cpr_model import (BEAT_SYMBOLS, CONFIG_REGISTERS, LANES, RESET_VALUES,
                        REG_ACQ_GAIN, REG_CONTROL, REG_FREQUENCY, REG_ID,
                        REG_LOCK_CONFIG, REG_PILOT_COUNT, REG_SLIP_COUNT,
@@ -68,6 +68,7 @@ class Case:
     slips:          list = field(default_factory=list)    # (beat, lane, degrees)
     records:        bool = False
     decision_reads: bool = False
+    phases:         list = field(default_factory=list)
 
 
 def default_writes(config):
@@ -352,20 +353,124 @@ def case_registers():
                 seed=1010, writes=writes, reads=reads, slips=slips, decision_reads=True)
 
 
-RUNS = {"workload":    case_workload,
-        "acquire":     case_acquire,
-        "phase_noise": case_phase_noise,
-        "ramp":        case_ramp,
-        "alternate":   case_alternate,
-        "heavy_noise": case_heavy_noise,
-        "slips":       case_slips,
-        "poor_fit":    case_poor_fit,
-        "ring_edge":   case_ring_edge,
-        "gaps":        case_gaps,
-        "dsp_reset":   case_dsp_reset,
-        "relock":      case_relock,
-        "ahb_reset":   case_ahb_reset,
-        "registers":   case_registers}
+def case_lock_loss():
+    cycles = 1500
+    schedule = Schedule(cycles)
+    schedule.traffic(FIRST_BEAT, cycles)
+    schedule.pilots(48)
+    config = Config(kp_acq=6, ki_acq=21, kp_trk=6, ki_trk=22, lock_threshold=0x0600,
+                    lock_count=6)
+
+    # A slip holds |E| above the threshold from its own beat on, so lock is
+    # lost LOCK_COUNT - 1 beats after it: at the pilot of beat 144, which is
+    # then a first pilot, and one beat after the pilot of beat 432, which is
+    # not. The loop pulls in and locks again between them and after them.
+    losses = ((144, 0), (432, 1))
+    slips = [(pilot + after - (config.lock_count - 1), 0, SLIP_DEGREES)
+             for pilot, after in losses]
+    end = int(cycles * DSP_PERIOD / HCLK_PERIOD)
+    reads = [(end - 12, REG_STATUS), (end - 10, REG_SLIP_COUNT), (end - 8, REG_PILOT_COUNT)]
+    return Case("lock_loss", cycles, config, schedule,
+                Impairments(frequency=0.001, noise=1.5, phase=10.0, steps=slip_steps(slips)),
+                seed=1616, writes=default_writes(config), reads=reads, slips=slips)
+
+
+def case_rising_half_turn():
+    cycles = 600
+    schedule = Schedule(cycles)
+    schedule.traffic(FIRST_BEAT, cycles)
+    schedule.pilots(32)
+    config = Config(loop_enable=0)
+
+    # The rising residual leaves no transition with u < 0 in the interval of
+    # the pilot at beat 128, and the half turn is seen only by that pilot.
+    return Case("rising_half_turn", cycles, config, schedule,
+                Impairments(frequency=0.2, noise=1.0, steps=slip_steps([(100, 3, 180.0)])),
+                seed=1818, writes=default_writes(config))
+
+
+def case_falling_half_turn():
+    cycles = 600
+    schedule = Schedule(cycles)
+    schedule.traffic(FIRST_BEAT, cycles)
+    schedule.pilots(16)
+    config = Config(loop_enable=0)
+
+    # At -8 degrees a lane most transitions read u < 0, but a lane whose
+    # estimate stays put reads u = 0. The seed was searched for an interval of
+    # 16 beats (the pilot at beat 128) in which none does.
+    return Case("falling_half_turn", cycles, config, schedule,
+                Impairments(frequency=-2.0, noise=1.0, steps=slip_steps([(120, 3, 180.0)])),
+                seed=1707, writes=default_writes(config))
+
+
+PHASES = {"workload":          case_workload,
+          "acquire":           case_acquire,
+          "phase_noise":       case_phase_noise,
+          "ramp":              case_ramp,
+          "rising_half_turn":  case_rising_half_turn,
+          "falling_half_turn": case_falling_half_turn,
+          "alternate":         case_alternate,
+          "heavy_noise":       case_heavy_noise,
+          "ring_edge":         case_ring_edge,
+          "slips":             case_slips,
+          "poor_fit":          case_poor_fit,
+          "gaps":              case_gaps,
+          "dsp_reset":         case_dsp_reset,
+          "relock":            case_relock,
+          "lock_loss":         case_lock_loss,
+          "ahb_reset":         case_ahb_reset,
+          "registers":         case_registers}
+
+
+# -----------------------------------------------------------------------------
+# Runs of the testbench
+# -----------------------------------------------------------------------------
+
+# Sign-off takes twelve runs from one bench at a release, so phases of one
+# configuration share a run. Each phase opens with its own dsp_rst_n pulse
+# and idle lead-in, so it behaves as it would alone.
+RUN_PHASES = {"workload":    ("workload",),
+              "acquire":     ("acquire", "gaps"),
+              "phase_noise": ("phase_noise",),
+              "ramp":        ("ramp", "rising_half_turn", "falling_half_turn"),
+              "alternate":   ("alternate",),
+              "heavy_noise": ("heavy_noise", "ring_edge"),
+              "slips":       ("slips", "poor_fit"),
+              "dsp_reset":   ("dsp_reset",),
+              "relock":      ("relock",),
+              "lock_loss":   ("lock_loss",),
+              "ahb_reset":   ("ahb_reset",),
+              "registers":   ("registers",)}
+
+
+def joined(name, phases):
+    first = phases[0]
+    for phase in phases[1:]:
+        assert phase.config == first.config, f"{name}: {phase.name} has another configuration"
+        assert not (phase.reads or phase.hresets or phase.records or phase.decision_reads), \
+            f"{name}: only the first phase reads or resets the registers"
+        assert phase.writes == first.writes, f"{name}: {phase.name} writes other registers"
+
+    # slips count beats from the start of the run
+    slips = []
+    beats = 0
+    for phase in phases:
+        slips += [(beats + index, lane, degrees) for index, lane, degrees in phase.slips]
+        beats += len(phase.schedule.beat_cycles())
+    return Case(name, sum(p.cycles for p in phases), first.config,
+                Schedule.joined([p.schedule for p in phases]), first.impairments, first.seed,
+                writes=first.writes, reads=first.reads, hresets=first.hresets, slips=slips,
+                records=first.records,
+                decision_reads=first.decision_reads, phases=list(phases))
+
+
+def make_run(name):
+    phases = [PHASES[phase]() for phase in RUN_PHASES[name]]
+    return phases[0] if len(phases) == 1 else joined(name, phases)
+
+
+RUNS = {name: (lambda name=name: make_run(name)) for name in RUN_PHASES}
 
 
 # -----------------------------------------------------------------------------
@@ -594,8 +699,9 @@ def error_by_position(trace, stream, interpolate=True, first_beat=200):
 
 def run_case(case):
     check_configuration(case)
-    stream = build_stream(case.schedule, case.impairments, case.seed,
-                          pilot_symbol=case.config.pilot_symbol)
+    stream = join_streams([build_stream(p.schedule, p.impairments, p.seed,
+                                        pilot_symbol=p.config.pilot_symbol)
+                           for p in case.phases or [case]])
     model = CprModel(case.config)
     trace = model.run(stream.stimulus)
     summary = model.summary(trace)

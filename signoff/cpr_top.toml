@@ -23,16 +23,6 @@ gds  = "build/cpr_lane/6_final.gds"
 lib  = { slow = "build/cpr_lane/final/cpr_lane_slow.lib", typical = "build/cpr_lane/final/cpr_lane_typical.lib", fast = "build/cpr_lane/final/cpr_lane_fast.lib" }
 
 # -----------------------------------------------------------------------------
-# Benches
-# -----------------------------------------------------------------------------
-# The design's bench holds twelve runs, the most one bench may have, so the
-# poor_fit and ring_edge runs are a second bench of the same testbench.
-[[extra_bench]]
-top      = "cpr_top_tb"
-files    = ["tb/cpr_top_tb.sv"]
-plusargs = ["+test=poor_fit", "+test=ring_edge"]
-
-# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]

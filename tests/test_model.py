@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import cpr_model
 import gen_cases
 from cpr_model import (LANES, PILOT_HORIZON, REG_ACQ_GAIN, ROTATIONS, STAGE_LANE_OUT,
-                       STAGE_SCAN, lane_interp, lane_step, measure_loop_latency,
+                       STAGE_SCAN, CprModel, lane_interp, lane_step, measure_loop_latency,
                        spine_quadrants, wrap1024)
 
 
@@ -124,7 +124,7 @@ def test_phase_noise_interpolation_beats_flat_phases():
 
 
 def test_every_injected_slip_is_repaired_from_its_start():
-    case = gen_cases.RUNS["slips"]()
+    case = gen_cases.PHASES["slips"]()
     _, lines, trace, _ = gen_cases.run_case(case)
     print("\n".join(lines))
     repaired, _ = gen_cases.report_slips(case, trace)
@@ -135,7 +135,7 @@ def test_every_injected_slip_is_repaired_from_its_start():
 
 
 def test_competing_candidate_of_opposite_sign_is_passed_over():
-    case = gen_cases.RUNS["slips"]()
+    case = gen_cases.PHASES["slips"]()
     _, _, trace, _ = gen_cases.run_case(case)
     competing = [d for d in trace.decisions
                  if d.error == 1 and d.positive and d.negative and d.positive[0] < d.negative[0]]
@@ -144,7 +144,7 @@ def test_competing_candidate_of_opposite_sign_is_passed_over():
 
 
 def test_slips_meet_steps_of_the_other_sign_in_lanes_0_and_7():
-    case = gen_cases.RUNS["slips"]()
+    case = gen_cases.PHASES["slips"]()
     _, _, trace, _ = gen_cases.run_case(case)
     falling = [d for d in trace.decisions if d.error == 1 and d.positive and d.negative]
 
@@ -167,7 +167,7 @@ def test_slips_meet_steps_of_the_other_sign_in_lanes_0_and_7():
 
 
 def test_half_turn_tie_in_one_beat_takes_the_earlier_candidate():
-    case = gen_cases.RUNS["slips"]()
+    case = gen_cases.PHASES["slips"]()
     _, _, trace, _ = gen_cases.run_case(case)
     ties = [d for d in trace.decisions
             if d.error == 2 and d.positive and d.negative and d.positive[0] == d.negative[0]
@@ -183,7 +183,7 @@ def poor_fit_decision(trace):
 
 
 def test_poor_fit_outranks_a_step_of_lesser_ambiguity():
-    case = gen_cases.RUNS["poor_fit"]()
+    case = gen_cases.PHASES["poor_fit"]()
     _, lines, trace, _ = gen_cases.run_case(case)
     print("\n".join(lines))
     repaired, _ = gen_cases.report_slips(case, trace)
@@ -205,7 +205,7 @@ def test_poor_fit_outranks_a_step_of_lesser_ambiguity():
 def test_poor_fit_is_missed_on_ambiguity_alone(monkeypatch):
     # every metric shifted right by 11 is 0
     monkeypatch.setattr(cpr_model, "METRIC_SHIFT", 11)
-    case = gen_cases.RUNS["poor_fit"]()
+    case = gen_cases.PHASES["poor_fit"]()
     _, _, trace, _ = gen_cases.run_case(case)
     repaired, _ = gen_cases.report_slips(case, trace)
     assert repaired == 0
@@ -213,7 +213,7 @@ def test_poor_fit_is_missed_on_ambiguity_alone(monkeypatch):
 
 
 def test_ring_edge_puts_middle_ring_symbols_at_the_region_edge():
-    case = gen_cases.RUNS["ring_edge"]()
+    case = gen_cases.PHASES["ring_edge"]()
     _, _, trace, _ = gen_cases.run_case(case)
     beats = np.flatnonzero(trace.slot["beat"] >= 0)
     theta_d = trace.slot["theta_d"][beats].reshape(-1, LANES, 4)[:, :, 0]
@@ -247,6 +247,87 @@ def test_relock_writes_acq_gain_alone_and_loses_lock():
     relocked = [d for d, previous in zip(trace.decisions[1:], trace.decisions)
                 if d.first and d.beat - previous.beat <= PILOT_HORIZON]
     assert relocked
+
+
+def lock_loss_view(trace):
+    beat = trace.slot["beat"]
+    changes = [(int(beat[slot]), state) for slot, _, state in trace.lock_changes]
+    decisions = {d.beat: d for d in trace.decisions}
+    return changes, decisions
+
+
+def test_lock_is_lost_at_one_pilot_and_just_after_another():
+    case = gen_cases.RUNS["lock_loss"]()
+    _, lines, trace, _ = gen_cases.run_case(case)
+    print("\n".join(lines))
+    changes, decisions = lock_loss_view(trace)
+    assert [b for b, state in changes if state == 0] == [144, 433]
+    assert changes[-1][1] == 1
+    assert [b for b, state in changes if state == 1 and 144 < b < 432]
+
+    # the loss in the pilot's own beat makes it a first pilot, and the slip
+    # before it is left to that pilot's beat
+    assert decisions[144].first
+    assert decisions[144].start == (144, 0)
+    assert decisions[144].negative[1] == (139, 0)
+    assert not decisions[96].first
+
+    # the loss one beat after a pilot counts for the next one
+    assert not decisions[432].first and decisions[432].error
+    assert decisions[432].start != (432, 0)
+    assert decisions[480].first
+
+
+def test_lock_loss_shows_only_with_the_rule(monkeypatch):
+    files, _, _, _ = gen_cases.run_case(gen_cases.RUNS["lock_loss"]())
+    decide = CprModel._decide
+
+    def without_loss(self, trace, slot, number, last_pilot, lost_lock, qc, candidates):
+        return decide(self, trace, slot, number, last_pilot, False, qc, candidates)
+
+    monkeypatch.setattr(CprModel, "_decide", without_loss)
+    wrong, _, trace, _ = gen_cases.run_case(gen_cases.RUNS["lock_loss"]())
+    _, decisions = lock_loss_view(trace)
+    assert not decisions[144].first and decisions[144].start == (139, 0)
+    assert files["expect.hex"] != wrong["expect.hex"]
+    assert files["ahb.hex"] != wrong["ahb.hex"]
+
+
+def half_turn(name):
+    _, _, trace, _ = gen_cases.run_case(gen_cases.PHASES[name]())
+    turns = [d for d in trace.decisions if d.error == 2]
+    assert len(turns) == 1 and not turns[0].first
+    return turns[0]
+
+
+def test_half_turn_after_a_rising_residual_starts_at_the_only_candidate():
+    decision = half_turn("rising_half_turn")
+    assert decision.negative is None and decision.positive is not None
+    assert decision.start == decision.positive[1] != (decision.beat, 0)
+
+
+def test_half_turn_after_a_falling_residual_starts_at_the_only_candidate():
+    decision = half_turn("falling_half_turn")
+    assert decision.positive is None and decision.negative is not None
+    assert decision.start == decision.negative[1] != (decision.beat, 0)
+
+
+def test_joined_runs_repeat_their_phases():
+    for name, phases in gen_cases.RUN_PHASES.items():
+        if len(phases) == 1:
+            continue
+        files, _, _, _ = gen_cases.run_case(gen_cases.RUNS[name]())
+        start = 1
+        for phase in phases:
+            alone, _, _, _ = gen_cases.run_case(gen_cases.PHASES[phase]())
+            for file_name in ("stim.hex", "expect.hex"):
+                lines = alone[file_name].splitlines()[1:]
+                within = files[file_name].splitlines()[start:start + len(lines)]
+                # the first edge of a phase still shows the beat that the
+                # phase before it sent out
+                skip = 1 if file_name == "expect.hex" and start > 1 else 0
+                assert within[skip:] == lines[skip:], f"{name}: {phase} {file_name}"
+            start += len(lines)
 
 
 def test_vectors_match_the_generator(tmp_path):
