@@ -91,6 +91,7 @@ module four_state_tb;
   int hclk_edge  = 0;
   int dsp_known  = -1;
   int hclk_known = -1;
+  int scan_known = -1;
 
   function automatic void unknown(input string text);
     errors++;
@@ -104,6 +105,13 @@ module four_state_tb;
              dm_valid, dm_pilot, hreadyout, hresp, hrdata);
   end
 
+  function automatic int unknown_bits(input logic [71:0] value);
+    int count = 0;
+    for (int b = 0; b < 72; b++)
+      count += $isunknown(value[b]);
+    return count;
+  endfunction
+
   // Icarus takes $isunknown of a concatenation as unknown, so each output is
   // tested alone.
   always @(negedge clk_dsp) begin
@@ -111,9 +119,18 @@ module four_state_tb;
       unknown($sformatf("cycle %0d dm_valid %b dm_pilot %b", dsp_edge, dm_valid, dm_pilot));
     if (dsp_known < 0 && !$isunknown(dm_valid) && !$isunknown(dm_pilot))
       dsp_known = dsp_edge;
+
+    // In a stitched netlist scan_out is the last flop of each chain, which
+    // the function mode resets like any other.
+    if (dsp_edge >= DSP_RESET && unknown_bits(scan_out) != 0)
+      unknown($sformatf("cycle %0d scan_out %b", dsp_edge, scan_out));
+    if (scan_known < 0 && unknown_bits(scan_out) == 0)
+      scan_known = dsp_edge;
+
     dsp_edge++;
     if (dsp_edge == CYCLES) begin
       $display("dm_valid and dm_pilot known from clk_dsp edge %0d, reset released after edge %0d", dsp_known, DSP_RESET - 1);
+      $display("scan_out known from clk_dsp edge %0d", scan_known);
       $display("hreadyout, hresp and hrdata known from hclk edge %0d, reset released after edge %0d", hclk_known, HRESET_EDGES - 1);
       $display("%0d clk_dsp cycles, %0d hclk cycles, %0d unknown samples", dsp_edge, hclk_edge, errors);
       if (errors == 0)

@@ -10,6 +10,9 @@ cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 
 # Netlists
+# make signoff gives the final netlists, with their scan chains, as
+# LANE_NETLIST and TOP_NETLIST. Without them the synthesized netlists are
+# taken, as CI has them.
 lane=${LANE_NETLIST:-}
 if [ -z "$lane" ]; then
   for candidate in build/cpr_lane/results/asap7/cpr_lane/base/1_2_yosys.v build/cpr_lane/1_synth.v; do
@@ -23,12 +26,14 @@ top=${TOP_NETLIST:-build/cpr_top/1_synth.v}
 
 for netlist in "$lane" "$top"; do
   if [ -z "$netlist" ] || [ ! -f "$netlist" ]; then
-    echo "FOUR STATE FAIL: no netlist ${netlist:-for cpr_lane}; run make synth-lane and make synth-top"
+    echo "FOUR STATE FAIL: no netlist ${netlist:-for cpr_lane}; give LANE_NETLIST and TOP_NETLIST, or run make synth-lane and make synth-top"
     exit 1
   fi
 done
-echo "lane netlist  $lane ($(date -r "$lane" '+%F %T'))"
-echo "top netlist   $top ($(date -r "$top" '+%F %T'))"
+for netlist in "$lane" "$top"; do
+  scan_flops=$(grep -cE '^\s*SDF[A-Za-z0-9]*_ASAP7_75t_' "$netlist" || true)
+  echo "netlist  $netlist ($(date -r "$netlist" '+%F %T'), $scan_flops scan flops)"
+done
 
 # Kit cell models
 models=()
@@ -48,9 +53,13 @@ physical='/^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*\s+\S+\s*\(\);\s*$/d'
 sed -E -e "$physical" -e 's/\b([A-Za-z0-9]+_ASAP7_75t_)S?L\b/\1R/g' "$lane" > "$build/cpr_lane.v"
 sed -E -e "$physical" -e 's/\b([A-Za-z0-9]+_ASAP7_75t_)S?L\b/\1R/g' "$top" > "$build/cpr_top.v"
 
+# Physical-only cells that the line filter missed get empty modules
+grep -ohE '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*_ASAP7_75t_R\b' "$build/cpr_lane.v" "$build/cpr_top.v" \
+  | tr -d ' \t' | sort -u | sed 's/.*/module &;\nendmodule/' > "$build/physical_cells.v" || true
+
 # Build
 if ! iverilog -g2012 -o "$build/four_state.vvp" -s four_state_tb \
-    "${models[@]}" models/fakeregfile_128x64.sv "$build/cpr_lane.v" "$build/cpr_top.v" \
+    "${models[@]}" "$build/physical_cells.v" models/fakeregfile_128x64.sv "$build/cpr_lane.v" "$build/cpr_top.v" \
     tests/four_state_tb.sv > "$build/build.log" 2>&1; then
   awk '!/warning/ && shown++ < 40' "$build/build.log"
   echo "FOUR STATE FAIL: Icarus does not build the netlists; see $build/build.log"
