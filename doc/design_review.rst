@@ -64,7 +64,7 @@ DR-13  A clk_dsp reset alone returned the configuration      high      The clk_d
        copy to defaults while the register kept the                    crossings are reset only by hresetn through a   default.
        programmed PILOT_SYMBOL, so the output stayed                   synchronizer (section 8.2).
        rotated.
-DR-14  At a gap in eq_valid lane 7 took lane 0's held        medium    Ring registers load every cycle, a missing      gaps run.
+DR-14  At a gap in eq_valid lane 7 took lane 0's held        medium    Ring registers load every cycle, a missing      gaps phase of the acquire run.
        values of the same beat as its right neighbour.                 neighbour gives zero sums and the lane's own
                                                                        estimate; the NCO advances per beat
                                                                        (section 7).
@@ -85,8 +85,8 @@ was settled in the specification and the model before the RTL changed.
 =====  ====================================================  ========  ==============================================  ==================================================
 ID     Failing case                                          Severity  Fix                                             Covered by
 =====  ====================================================  ========  ==============================================  ==================================================
-DR-17  The record metric reached no decision. The slip scan  medium    A position is ranked by its ambiguity less its  poor_fit run (a slip of poor fit against a
-       ranked positions by the ambiguity of the rotation               record's W_best shifted right by 2, the least   genuine step of lesser ambiguity and the same
-       index alone, so W_best was stored in the record                 rank winning, also for E = 2 (section 6.1).     sign, failing on the earlier rule), test_model
-       SRAMs for every beat and read by no output.                                                                     poor_fit checks.
+DR-17  The record metric reached no decision. The slip scan  medium    A position is ranked by its ambiguity less its  poor_fit phase of the slips run (a slip of
+       ranked positions by the ambiguity of the rotation               record's W_best shifted right by 2, the least   poor fit against a genuine step of lesser
+       index alone, so W_best was stored in the record                 rank winning, also for E = 2 (section 6.1).     ambiguity and the same sign, failing on the
+       SRAMs for every beat and read by no output.                                                                     earlier rule), test_model poor_fit checks.
 =====  ====================================================  ========  ==============================================  ==================================================

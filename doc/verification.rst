@@ -20,11 +20,16 @@ falls while beats are in flight, every output of that lane must repeat, edge
 for edge, what it showed after the opening reset, and no beat in flight may
 leave.
 
-The design's bench holds twelve runs, the most that sign-off allows one
-bench. The poor_fit and ring_edge runs therefore form a second bench of the
-same testbench in the top's sign-off configuration. Sign-off counts that
-bench for coverage and mutants, but its bench check and a release run only
-the twelve.
+Sign-off takes at most twelve runs from one bench, and at a release it
+counts only the design's own bench. Cases that share a configuration are
+therefore phases of one run, and every directed case stands in the design's
+bench. Each phase opens with its own dsp_rst_n pulse and idle lead-in, which
+return the data path, loop and slip state to reset, so a phase behaves as it
+would in a run of its own. The model test
+``test_joined_runs_repeat_their_phases`` holds the generator to this: the
+vectors of a joined run are those of its phases run alone, except the first
+output cycle of a later phase, which still shows the last beat of the phase
+before it.
 
 2 Vector files
 ==============
@@ -56,8 +61,9 @@ Kind    Action
 ======  ================================================================
 
 Edge 0 of hclk and edge 0 of clk_dsp are both at 2 ns after the start of
-simulation. Every run holds dsp_rst_n low in its first 8 cycles and hresetn
-low for its first 4 hclk edges. Configuration writes end by hclk edge 40,
+simulation. Every run holds dsp_rst_n low in its first 8 cycles, and every
+later phase in its own first 8, and holds hresetn low for its first 4 hclk
+edges. Configuration writes end by hclk edge 40,
 and the first beat comes at clk_dsp cycle 256 or later, so that the model can
 take the configuration as fixed from cycle 0. A run ends with the last word of
 ``stim.hex``. The testbench then checks that every expected word was
@@ -66,69 +72,160 @@ compared and prints BENCH PASS.
 3 Runs
 ======
 
-The following table lists the runs and what each covers.
+The following table lists the runs, the phases each joins in order, and what
+each phase covers. A run of one phase bears the phase's name.
 
-====================  ===============================================================
-Run                   Content
-====================  ===============================================================
-workload              continuous traffic with frequency offset, phase noise and
-                      pilots every 32 beats. Prints FIGURE symbols_per_cycle over
-                      the steady-state window, for throughput and power activity.
-acquire               large frequency offset, acquisition and hand-over to tracking,
-                      STATUS and FREQUENCY read after the traffic
-phase_noise           Wiener phase noise tracking; the model reports the error
-                      variance by symbol position
-ramp                  loop disabled, residual of 0.2 degrees per symbol crossing 45
-                      degrees about every 14 beats
-alternate             phase offsets alternating +10 and -10 degrees per beat
-heavy_noise           loop disabled, noise of 6 LSB per dimension and a residual of
-                      0.05 degrees per symbol, so that the window sums of several
-                      rotations lie close together; misread steps are repaired at
-                      the pilots
-slips                 nonzero starting quadrant, injected slips, opposite slips in
-                      consecutive intervals, competing candidates of opposite sign,
-                      a slip in lane 1 of a pilot beat, 48-beat pilot spacing, a
-                      genuine step into lane 0 before a slip in its interval, a
-                      slip followed by a genuine step into lane 7 of a beat whose
-                      transitions all have u >= 0, and a half turn whose two
-                      candidates tie in rank in one beat
-poor_fit              a genuine step of +40 degrees across a one-cycle gap in
-                      eq_valid, read with an ambiguity of 64 and a good fit, and
-                      ten beats later in the same interval a slip of -56 degrees
-                      in a noise burst over lanes 4 to 6, read with an ambiguity
-                      of 128 and a poor fit. Both steps have u >= 0. The rank
-                      finds the slip, where the ambiguity alone takes the
-                      genuine step (section 5.2).
-ring_edge             loop disabled, a phase that rotation 15 fits best, and
-                      symbol 0 of every lane 15 degrees off the other symbols,
-                      so that ring 5 symbols there lie at the edge of the middle
-                      point's region
-gaps                  eq_valid gaps of one and several cycles, a gap after a pilot
-dsp_reset             dsp_rst_n alone in mid-traffic for one cycle and for many,
-                      with PILOT_SYMBOL not at its default, an eq beat in the first
-                      cycle after release and slip repair at the following pilots,
-                      a slip in the beat of the first pilot after a reset, a
-                      one-cycle reset while an accepted pilot is still being
-                      decided, and a lane driven alone through two resets
-relock                every configuration register away from its default, with
-                      ACQ_GAIN written last and alone; a lock threshold near the
-                      tracking error, so that lock is lost and regained often and
-                      pilots after a loss of lock count as first pilots
-ahb_reset             hresetn alone in mid-traffic, registers read after the reset,
-                      writes at the first and second edge after release read back,
-                      one-edge hresetn pulses with PILOT_COUNT read just after each
-registers             every register, defaults, read-only writes, unmapped
-                      addresses, write then read of one register, writes during a
-                      configuration transfer, status reads during slip decisions
-====================  ===============================================================
+===========  =================  ===============================================================
+Run          Phase              Content
+===========  =================  ===============================================================
+workload                        continuous traffic with frequency offset, phase noise and
+                                pilots every 32 beats. Prints FIGURE symbols_per_cycle over
+                                the steady-state window, for throughput and power activity.
+acquire      acquire            large frequency offset, acquisition and hand-over to tracking,
+                                STATUS and FREQUENCY read after the traffic
+\            gaps               eq_valid gaps of one and several cycles, a gap after a pilot
+phase_noise                     Wiener phase noise tracking. The model reports the error
+                                variance by symbol position.
+ramp         ramp               loop disabled, residual of 0.2 degrees per symbol crossing 45
+                                degrees about every 14 beats
+\            rising_half_turn   loop disabled, the same residual and a half turn inside an
+                                interval whose transitions all read u >= 0 (section 3.2)
+\            falling_half_turn  loop disabled, a residual of -2 degrees per symbol, pilots
+                                every 16 beats and a half turn inside an interval whose
+                                transitions all read u < 0 (section 3.2)
+alternate                       phase offsets alternating +10 and -10 degrees per beat
+heavy_noise  heavy_noise        loop disabled, noise of 6 LSB per dimension and a residual of
+                                0.05 degrees per symbol, so that the window sums of several
+                                rotations lie close together. Misread steps are repaired at
+                                the pilots.
+\            ring_edge          loop disabled, a phase that rotation 15 fits best, and
+                                symbol 0 of every lane 15 degrees off the other symbols,
+                                so that ring 5 symbols there lie at the edge of the middle
+                                point's region
+slips        slips              nonzero starting quadrant, injected slips, opposite slips in
+                                consecutive intervals, competing candidates of opposite sign,
+                                a slip in lane 1 of a pilot beat, 48-beat pilot spacing, a
+                                genuine step into lane 0 before a slip in its interval, a
+                                slip followed by a genuine step into lane 7 of a beat whose
+                                transitions all have u >= 0, and a half turn whose two
+                                candidates tie in rank in one beat
+\            poor_fit           a genuine step of +40 degrees across a one-cycle gap in
+                                eq_valid, read with an ambiguity of 64 and a good fit, and
+                                ten beats later in the same interval a slip of -56 degrees
+                                in a noise burst over lanes 4 to 6, read with an ambiguity
+                                of 128 and a poor fit. Both steps have u >= 0. The rank
+                                finds the slip, where the ambiguity alone takes the
+                                genuine step (section 5.3).
+dsp_reset                       dsp_rst_n alone in mid-traffic for one cycle and for many,
+                                with PILOT_SYMBOL not at its default, an eq beat in the first
+                                cycle after release and slip repair at the following pilots,
+                                a slip in the beat of the first pilot after a reset, a
+                                one-cycle reset while an accepted pilot is being decided
+                                (section 3.3), and a lane driven alone through two resets
+relock                          every configuration register away from its default, with
+                                ACQ_GAIN written last and alone. A lock threshold near the
+                                tracking error loses and regains lock often.
+lock_loss                       slips that lose lock at a pilot's own beat and one beat
+                                after another pilot, with lock regained between and after
+                                them (section 3.1)
+ahb_reset                       hresetn alone in mid-traffic, registers read after the reset,
+                                writes at the first and second edge after release read back,
+                                one-edge hresetn pulses with PILOT_COUNT read just after each
+registers                       every register, defaults, read-only writes, unmapped
+                                addresses, write then read of one register, writes during a
+                                configuration transfer, status reads during slip decisions
+===========  =================  ===============================================================
+
+3.1 Loss of lock
+----------------
+
+An accepted pilot is a first pilot when the loop has lost lock since the
+previous accepted pilot, counted by the beat whose stage A update left lock
+(Kemmerer-CPR carrier frequency and phase recovery, section 6.2). The relock
+run loses lock 17 times, but never where a pilot sees a slip, so its vectors
+stay the same when the model drops the rule. The slips, dsp_reset and
+registers runs never lose lock (LOCK_THRESHOLD 0xFFFF).
+
+The lock_loss run makes the rule visible. Its loop is damped (KP_ACQ 6,
+KI_ACQ 21, KP_TRK 6, KI_TRK 22), so that tracking keeps the magnitude of E
+well below a LOCK_THRESHOLD of 0x0600. A slip of +56 degrees into lane 0
+holds E above the threshold from its own beat on, so lock is lost exactly
+LOCK_COUNT - 1 beats later (LOCK_COUNT 6). Pilots come every 48 beats, and
+the loop locks again about 160 beats after each slip. The following table
+lists the two events.
+
+==========  ==========  =================  ============================================
+Slip beat   Lock lost   Pilot              Decision the rule requires
+==========  ==========  =================  ============================================
+139         144         144                first pilot, Qc set from (144, lane 0), no
+                                           slip counted, so beats 139 to 143 leave a
+                                           quadrant off
+428         433         432, then 480      432 is a slip (E = 1) repaired from its
+                                           candidate (427, lane 7). 480 is a first
+                                           pilot.
+==========  ==========  =================  ============================================
+
+A rule that ignores the loss, counts it one beat early or late, or never
+clears it after an accepted pilot changes 5 beats of dm_data and the
+SLIP_COUNT read at the end of the run. The model tests
+``test_lock_is_lost_at_one_pilot_and_just_after_another`` and
+``test_lock_loss_shows_only_with_the_rule`` hold the events and the
+difference.
+
+3.2 Half turn with one candidate
+--------------------------------
+
+For E = 2 the change starts at the candidate of lesser rank, and at the pilot
+only when both candidates are missing (Kemmerer-CPR carrier frequency and
+phase recovery, section 6.2). A half turn leaves the window sums unchanged,
+so only the pilot sees it, and the candidates are those of the residual.
+
+A rising residual of 0.2 degrees per symbol with the loop disabled reads no
+transition with u < 0 in most intervals. The rising_half_turn phase turns the
+phase by 180 degrees at beat 100, lane 3, and the pilot of beat 128 must
+start the change at the only candidate, (119, lane 1).
+
+A transition whose estimate does not move reads u = 0, which counts as
+u >= 0, so an interval without any u >= 0 needs every lane's estimate to fall.
+At -2 degrees per symbol about one beat in five still holds such a
+transition. Pilots every 16 beats keep the interval short, and the
+falling_half_turn phase takes the seed (1707) and the interval (the pilot of
+beat 128) in which none falls, with the half turn at beat 120, lane 3. The
+change must start at (119, lane 1), the only candidate. Since this rests on
+one draw of the noise, ``test_half_turn_after_a_falling_residual_starts_at_the_only_candidate``
+fails if a change to the channel or the model loses it.
+
+3.3 Stimulus from the latencies
+-------------------------------
+
+Stimulus that meets a pipeline at one moment is placed from the named
+latencies of the specification, so that it still tests its rule after a
+timing change. The dsp_reset run holds dsp_rst_n low for one cycle while an
+accepted pilot is being decided. The reset is sampled this many cycles after
+the pilot mark enters the eq port register::
+
+    offset = (S_scan + S_out) / 2 - D_reset = (20 + 28) / 2 - 3 = 21
+
+S_scan is the stage of the record scan (record write at stage 19, scan one
+cycle later), S_out the stage of the lane output register (lane cycle 26
+plus the two top stages before the lane), and D_reset the delay of the reset
+copy that clears every register from stage 3 on. The flush then meets the
+pilot's beat midway between its acceptance and the lane output that its
+decision waits for.
+
+The heavy_noise run depends on no latency. Its loop is disabled, and it has
+no reset and no register read after the opening ones, so its decisions and
+lock changes are the same with any of the model's stage constants moved by
+two cycles. Its seed stays as it is.
 
 4 Rank weight
 =============
 
 The shift of the metric in the slip rank (Kemmerer-CPR carrier frequency
 and phase recovery, section 6.1) was chosen with the model of commit
-6c8bd14, run on all fourteen runs with each shift in turn. Only heavy_noise
-and poor_fit decide differently between the shifts. The following table
+6c8bd14, run on all fourteen runs of that commit with each shift in turn
+(heavy_noise and poor_fit are now phases of the heavy_noise and slips runs).
+Only heavy_noise and poor_fit decide differently between the shifts. The following table
 gives, for each shift, the dm symbols of heavy_noise that differ from the
 sent points (of 25,344), the injected slips of the slips, dsp_reset and
 registers runs that are repaired from their start, and the result of
@@ -148,60 +245,105 @@ none (ambiguity only)  8,546              15 of 15         missed, 358 wrong
 5 Results
 =========
 
-5.1 Function at commit 6c8bd14
+5.1 Function at commit 2a60d2c
 ------------------------------
 
 The following table lists the functional checks as CI runs them, each with
 the folder under ``build/`` that holds its run. Every signoff run used
-``-j 6``.
+``-j 6``. All mutants now come from the design's own bench, which is what a
+release counts.
 
-==================================  ========================  ==========================================
-Check                               Run                       Result
-==================================  ========================  ==========================================
-``pytest -q tests/test_model.py``                             17 passed
-``gen_cases.py --check``                                      14 runs match tests/cases
-Top: lock, design, bench,           signoff_mutants_top       bench 17 of 17 items, lines 100% (958 of
-coverage, mutants                                             958), branches 98.9% (275 of 278),
-                                                              mutants 30 of 30 over all modules and 17
-                                                              of 20 in control logic (96.7% and 85.0%
-                                                              by the design's bench alone)
-Lane: lock, design, bench,          signoff_bench_lane        bench 15 of 15 items, lines 100% (450 of
-coverage                                                      450), branches 99.1% (112 of 113)
-Lane: mutants                       signoff_mutants_lane      30 of 30 over all modules, 13 of 14 in
-                                                              control logic (92.9%)
-``tests/run_lane_records.sh``       lane_records              4,216 records of alternate, 0 errors
-==================================  ========================  ==========================================
+==================================  ===========================  ==========================================
+Check                               Run                          Result
+==================================  ===========================  ==========================================
+``pytest -q tests/test_model.py``                                22 passed
+``gen_cases.py --check``                                         12 runs match tests/cases
+Top: lock, design, bench,           signoff_mutants_top_joined   bench 17 of 17 items, lines 100% (958 of
+coverage, mutants                                                958), branches 98.9% (275 of 278),
+                                                                 mutants 30 of 30 over all modules and 17
+                                                                 of 20 in control logic
+Lane: lock, design, bench,          signoff_bench_lane_joined    bench 15 of 15 items, lines 100% (450 of
+coverage                                                         450), branches 99.1% (112 of 113)
+Lane: mutants                       signoff_mutants_lane_joined  30 of 30 over all modules, 13 of 15 in
+                                                                 control logic (86.7%), repeated in
+                                                                 signoff_mutants_lane_joined_2
+``tests/run_lane_records.sh``       lane_records_joined          4,216 records of alternate, 0 errors
+==================================  ===========================  ==========================================
 
-The top's mutants at commit 07f5f9a (folder signoff_mutants_top_07f5f9a)
-were 29 of 30 over all modules. The survivor there, mutant 34, holds the
-band_fine bit of lane 3's symbol 0 at 0 in the region compare of rotation 15
-(``lane_bps_score``). The ring_edge run was added for it and catches it with
-5 errors. No run fails at 6c8bd14, so no miss is listed.
+At commit 6c8bd14 the top's design bench alone caught 29 of 30 mutants, since
+ring_edge stood in the second bench. The lane caught the same 13 control
+mutants of 14: its mutant 120 was set aside then, when the proof that it
+changes no output finished in 11.1 s of its 14 s limit. On this machine,
+shared with physical-design runs at a load of about 20 on 15 cores, the proof
+was cut off in both runs, and 120 counts as a survivor (section 5.4). No run
+fails at 2a60d2c, so no miss is listed.
 
-5.2 Rank against the ambiguity alone
-------------------------------------
+5.2 Failing proofs of the new cases
+-----------------------------------
 
-The vectors of commit 07f5f9a were run on the RTL of commit 947040e, whose
-scan ranks by the ambiguity alone. Its ``cpr_slip.sv`` stood in for the
-current one, and the bench was otherwise built as sign-off builds it (folder
-old_rule). The following table lists the results.
+Each proof ran in a build folder under ``build/proofs``, with the bench built
+as sign-off builds it. A wrong model rule regenerates the vectors of one run
+against the design's RTL, and a wrong design replaces ``cpr_slip.sv`` against
+the committed vectors. The following table lists the results.
 
-===========  ===========  =======================================================
-Run          Result       Detail
-===========  ===========  =======================================================
-poor_fit     BENCH FAIL   11 errors, the first at cycle 479, where the beats from
-                          the genuine step on are read out a quadrant off
-heavy_noise  BENCH FAIL   75 errors, since its expected output follows the rank
-slips        BENCH PASS   its decisions are the same under both rules
-===========  ===========  =======================================================
+======================  ====================================  ===========  =========================
+Case                    Wrong rule or design                  Run          Result
+======================  ====================================  ===========  =========================
+lock_loss               model ignores the loss of lock        lock_loss    BENCH FAIL, 6 errors
+lock_loss               model counts the loss one beat early  lock_loss    BENCH FAIL, 6 errors
+lock_loss               model counts the loss one beat late   lock_loss    BENCH FAIL, 6 errors
+lock_loss               model never clears the loss           lock_loss    BENCH FAIL, 6 errors
+lock_loss               cpr_slip without the loss in first    lock_loss    BENCH FAIL, 6 errors
+lock_loss               cpr_slip taps the loss one cycle      lock_loss    BENCH FAIL, 6 errors
+                        early
+lock_loss               cpr_slip with a fourth loss stage     lock_loss    BENCH FAIL, 6 errors
+lock_loss               cpr_slip keeps the loss after an      lock_loss    BENCH FAIL, 6 errors
+                        accepted pilot
+rising_half_turn,       model starts E = 2 at the pilot when  ramp         BENCH FAIL, 18 errors
+falling_half_turn       either candidate is missing
+rising_half_turn,       cpr_slip needs both candidates for    ramp         BENCH FAIL, 18 errors
+falling_half_turn       E = 2
+======================  ====================================  ===========  =========================
+
+The errors of lock_loss are 5 beats of dm_data and the SLIP_COUNT read. The
+design that needs both candidates passes the slips run, whose half turn has
+both, so only the new phases catch it. A ``cpr_slip`` that chooses between
+the closed candidates by rank alone, without their present bits, passes the
+ramp run. A missing candidate there carries the rank of a transition of the
+other sign, which never lies below the least rank of that sign, so the two
+designs differ only on a tie that neither phase holds.
+
+5.3 Folded cases
+----------------
+
+The cases moved into joined runs keep their proofs. The following table lists
+them, with the design of commit 947040e standing in for the slip rank
+(``cpr_slip.sv`` of that commit, folder ``proofs/rtl_old_rule``), and the top's
+mutant 34 (band_fine of lane 3's symbol 0 stuck at 0 in the region compare of
+rotation 15, ``lane_bps_score``) from signoff_mutants_top_joined.
+
+===========  ======================  ===========  ====================================================
+Case         Wrong design            Run          Result
+===========  ======================  ===========  ====================================================
+poor_fit     slip rank by the        slips        BENCH FAIL, 11 errors, the first at cycle 2679
+             ambiguity alone                      (cycle 479 of the phase, as in its own run), where
+                                                  the beats from the genuine step on are read out a
+                                                  quadrant off
+heavy_noise  slip rank by the        heavy_noise  BENCH FAIL, 75 errors, since its expected output
+             ambiguity alone                      follows the rank
+slips        slip rank by the        slips        the slips phase has no error, since its decisions
+             ambiguity alone                      are the same under both rules
+ring_edge    mutant 34               heavy_noise  BENCH FAIL, 5 errors, the first at cycle 1745
+                                                  (cycle 545 of the phase)
+===========  ======================  ===========  ====================================================
 
 In the model, ``test_poor_fit_is_missed_on_ambiguity_alone`` repeats the
 failure with the metric shifted out of the rank.
 
-5.3 Surviving mutants
+5.4 Surviving mutants
 ---------------------
 
-The following table lists the mutants that survive at 6c8bd14. No test can
+The following table lists the mutants that survive at 2a60d2c. No test can
 tell them apart from the design, for the reason given.
 
 =======  ==================================  ==========================================
@@ -228,4 +370,31 @@ lane     the reset term of stage 8's clock   Stage 8 then also loads between bea
                                              the edge after stage 8 has loaded a valid
                                              beat, and the design loads that beat at
                                              the same edge.
+lane     the reset term of stage 8's clock   As for 122 outside reset. In reset stage
+120      gate enable inverted (cpr_lane)     8 keeps its contents instead of clearing
+                                             them, but stage 9 is cleared by its own
+                                             reset and next loads from stage 8 at the
+                                             edge after a valid beat has reached it.
 =======  ==================================  ==========================================
+
+5.5 Four-state simulation
+-------------------------
+
+``tests/run_four_state.sh`` takes the netlists of both levels as
+LANE_NETLIST and TOP_NETLIST, which ``make signoff`` sets to the final
+netlists with their scan chains, and otherwise the synthesized ones that CI
+has. It checks dm_valid, dm_pilot, the AHB outputs and scan_out for unknown
+values after reset, with scan_mode and scan_en at 0. The following table
+lists the runs made at 2a60d2c.
+
+==================================  ======================  ==========================================
+Netlists                            Folder                  Result
+==================================  ======================  ==========================================
+lane final (4,184 scan flops), top  four_state_lane_final   FOUR STATE PASS, scan_out known from
+synthesized                                                 clk_dsp edge 2
+the same, one lane chain's last     four_state_bad          FOUR STATE FAIL, 292 unknown samples
+flop output forced unknown
+==================================  ======================  ==========================================
+
+The top's final netlist did not exist during this work, so the run on both
+final netlists was not made.

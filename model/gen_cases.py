@@ -427,9 +427,9 @@ PHASES = {"workload":          case_workload,
 # Runs of the testbench
 # -----------------------------------------------------------------------------
 
-# Sign-off takes twelve runs from one bench at a release, so phases of one
+# A release counts at most twelve runs of one bench, and phases of one
 # configuration share a run. Each phase opens with its own dsp_rst_n pulse
-# and idle lead-in, so it behaves as it would alone.
+# and idle lead-in and behaves as it would alone.
 RUN_PHASES = {"workload":    ("workload",),
               "acquire":     ("acquire", "gaps"),
               "phase_noise": ("phase_noise",),
