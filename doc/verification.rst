@@ -165,9 +165,12 @@ Slip beat   Lock lost   Pilot              Decision the rule requires
                                            pilot.
 ==========  ==========  =================  ============================================
 
-A rule that ignores the loss, counts it one beat early or late, or never
-clears it after an accepted pilot changes 5 beats of dm_data and the
-SLIP_COUNT read at the end of the run. The model tests
+The slips are placed in beats from LOCK_COUNT, not in cycles. With any of
+the model's stage constants moved by -1 or +2 cycles, lock is still lost at
+beats 144 and 433 and the pilots decide as above. A rule that ignores the
+loss, counts it one beat early or late, or never clears it after an accepted
+pilot changes 5 beats of dm_data and the SLIP_COUNT read at the end of the
+run. The model tests
 ``test_lock_is_lost_at_one_pilot_and_just_after_another`` and
 ``test_lock_loss_shows_only_with_the_rule`` hold the events and the
 difference.
