@@ -74,8 +74,29 @@ Lane, to its views       4,419 s   the top's synthesis and placement ran beside 
 ``5_2_repair``           592 s     setup -39.2 ps, hold +15.5 / +8.6 ps; 766 hold
                                    buffers (55.8 um2); latest top flop 574.7 ps,
                                    latest lane flop 564.2 ps, skew 43.0 / 63.6 ps
-``5_3_detail_route``     running
+``5_3_detail_route``     6,300 s   11,443, 1,150, 590, 17, 1 and 1 violations after
+                                   the first passes, none at the end; 787,624 um
+``5_4_extract``          42 s
+``5_5_eco``              running   on the extraction setup -11.2 ps and hold -27.1
+                                   ps at FF (155 endpoints under the margin, the
+                                   worst into lane 3's ring and scan inputs); 15 slew
+                                   misses, 3 after repair_design; setup +3.4 ps and
+                                   hold +4.0 ps after 296 hold buffers (21.6 um2);
+                                   its route was running when this page was written
 =======================  ========  ===================================================
+
+The detailed route took 6,300 s against 3,686 s in the earlier tree's flow
+build, with the grid's denser M6 and M7 and with other jobs loading the
+machine to about 20 runnable threads on 15 cores for most of the route, so
+the share of each was not measured. The enables of the ingress port gate
+read -11.2 ps on the extraction, against -42.7 ps on the global routes, and
+the ECO's setup repair closed them.
+
+One slew miss stays after the ECO's repair: the input pin of the tap buffer
+of ``u_symbol_sram_2``'s rclk, whose feed was moved to a far tree pin. The
+ECO sizes the cell of each pin over the limit, which for an input pin is
+the load and not the driver, so it sized the tap buffer up to BUFx8 and
+left the pin over the limit.
 
 The lane's signoff run (``signoff run signoff/cpr_lane.toml -j 4 --record``,
 beside the top's tree stage) gave SIGNOFF PASS with setup +4.3 ps at SS and
@@ -92,7 +113,7 @@ tree (388 at SS, 1,192 at FF) and 766 after the repair.
 Setup
 =====
 
-The repair on the global routes leaves setup at -42.7 ps on the enables of
+The repair on the global routes left setup at -42.7 ps on the enables of
 the ingress port gate's clones, from the dsp_rst_n and eq_valid ports::
 
     Startpoint: dsp_rst_n (input port clocked by clk_dsp)
@@ -106,16 +127,16 @@ The port gate's enable is ``eq_valid | ~dsp_rst_n`` straight from the
 ports. Each clone is checked at its own clock pin, about 78 ps ahead of its
 registers, and the enable reaches at least 92 clones across the
 ingress in about 260 ps of buffers. The earlier flow met these paths only
-by clocking the port gates later, an offset outside the schedule. A fix
-must either schedule that offset for the ingress port registers (the
-constraints' header, Kemmerer-CPR timing constraints section 5, and
-signoff's offset list) or take the enable from registered copies of the
-two inputs, which is an RTL change. Neither is in this build.
+by clocking the port gates later, an offset outside the schedule. On the
+extraction they read -11.2 ps, and the ECO's setup repair met them, so this
+build needs neither a scheduled offset for the ingress port registers nor
+registered enables; the margin is small, and the class is the first to
+watch at sign-off.
 
 Not run or not checked
 ======================
 
-- Detailed routing, the ECO on the extraction, the final top and sign-off
+- The ECO's route, fill, the final top, sign-off and the project's checks
   of this build had not ended when this page was written; the README says
   how far it went.
 - The hclk balance is measured from the mux outputs at SS, not in shift
