@@ -32,6 +32,7 @@ help:
 	@echo "Top:   synth-top floorplan-top global-place-top place-top ci-top stitch-top cts-top route-top"
 	@echo "       detail-route-top eco-top eco2-top eco3-top eco4-top eco5-top eco6-top eco7-top final-top picture-top"
 	@echo "All:   signoff (both levels to GDS, signoff at each level, the project's own checks)"
+	@echo "       views (hand-off views of both levels in build/views/)"
 	@echo "Stages rerun when the content of their inputs changes; results in build/LEVEL/."
 
 # ==============================================================================
@@ -142,6 +143,7 @@ signoff-early-lane:
 include flow/top.mk
 include flow/backend.mk
 include flow/top_backend.mk
+include flow/views.mk
 
 .PHONY: clean-lane
 clean-lane:
