@@ -30,6 +30,8 @@ def read(path):
             if words[0] == "port" and len(words) == 4:
                 figures[f"{words[1]} setup"] = number(words[2])
                 figures[f"{words[1]} hold"] = number(words[3])
+            elif words[0] == "unloaded" and len(words) == 2:
+                figures[f"{words[1]} unloaded"] = 0.0
             elif words[0] in ("setup_ps", "hold_ps") and len(words) == 2:
                 figures[words[0]] = number(words[1])
             else:
