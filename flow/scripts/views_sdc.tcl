@@ -23,13 +23,13 @@ read_views_constraints $sdc
 proc reference_arrivals { clock } {
   set words [at_mean_arrival $clock]
   if { ![dict exists $words -reference_pin] } {
-    utl::warn FLW 410 "$clock has no built tree here: its port delays stay on the ideal edge"
-    return [list "" 0.0 0.0]
+    utl::error FLW 410 "$clock reaches no register through a built tree in $::env(VIEWS_DB)"
   }
   set pin   [dict get $words -reference_pin]
   set late  [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  if { ![string is double -strict $late] || ![string is double -strict $early] } {
+  if { ![string is double -strict $late] || ![string is double -strict $early]
+       || abs($late) > 1e6 || abs($early) > 1e6 } {
     utl::error FLW 411 "no clock arrival at [get_full_name $pin]"
   }
   utl::info FLW 412 [format "%s: %s, %.3f ps late, %.3f ps early at %s" \
@@ -73,10 +73,8 @@ foreach line $lines {
       set propagated 1
     }
     lassign [reference_arrivals $clock] pin late early
-    lappend copy [format "# Port delays on %s count from its mean register arrival at %s" $clock $label]
-    if { $pin ne "" } {
-      lappend copy [format "# (%s, %.3f ps late, %.3f ps early)." $pin $late $early]
-    }
+    lappend copy [format "# Port delays on %s count from its mean register arrival at %s" $clock $label] \
+      [format "# (%s, %.3f ps late, %.3f ps early)." $pin $late $early]
     continue
   }
   if { [regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$outside\s+-(max|min)\s+([-0-9.]+)\s+(.*)$} \
@@ -114,7 +112,7 @@ set copy [linsert $copy 3 \
   "" \
   "# Standalone copy of $sdc for $label, written by" \
   "# flow/scripts/views_sdc.tcl on [file tail $::env(VIEWS_DB)] with [file tail $::env(VIEWS_SPEF)]." \
-  "# Each port delay is its budget plus the clock's mean register arrival" \
+  "# Each port delay counts from the clock's mean register arrival" \
   "# there, so the file holds for this corner alone."]
 
 file mkdir [file dirname $output]
