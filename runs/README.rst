@@ -117,6 +117,11 @@ Run                       Stage             WNS (ps)  TNS (ps)  Hold      Overfl
 ``top_stages``            global route      -51.2     -1,633.0  +7.2      0         -      5,114.4
 ``top_stages``            repair on global  -39.2     -888.5    +15.5     0         -      5,243.6
                           routes
+``top_stages``            ECO on the        +3.4      0.0       +4.0      -         0      -
+                          extraction (its
+                          own reading)
+``top_stages``            final, detailed   -11.6     -67.3     +5.8      -         0      5,266.3
+                          route
 ========================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -188,10 +193,12 @@ stays open. The project's checks still miss insertion (666.4 ps), skew
 
 ``top_stages`` records the top's flow folded into its stages on the new
 netlist of the slip unit, with one repair on the global routes, one
-detailed route and one ECO on the extraction, and the stages up to the
-repair on the global routes: the clock stays inside its limits there, and
-setup misses by 39.2 ps on the ingress port gate's enables, which come
-straight from the ports. ``top_grid`` compares grid variants under the
+detailed route and one ECO on the extraction, built to the
+final top: the clock stays inside its limits in the flow's reports, and the
+final top misses setup by 11.6 ps on the ingress port gate's enables, which
+come straight from the ports, and hold by 2.9 ps at FF into an SRAM whose
+clock tap the ECO sized; its picture is ``cpr_top_stages_routed.png``.
+``top_grid`` compares grid variants under the
 lanes' current, from which the grid gained M6 every 2.7 um and a second M7
 strap in each bus gap.
 

@@ -77,20 +77,40 @@ Lane, to its views       4,419 s   the top's synthesis and placement ran beside 
 ``5_3_detail_route``     6,300 s   11,443, 1,150, 590, 17, 1 and 1 violations after
                                    the first passes, none at the end; 787,624 um
 ``5_4_extract``          42 s
-``5_5_eco``              running   on the extraction setup -11.2 ps and hold -27.1
+``5_5_eco``              4,760 s   on the extraction setup -11.2 ps and hold -27.1
                                    ps at FF (155 endpoints under the margin, the
                                    worst into lane 3's ring and scan inputs); 15 slew
                                    misses, 3 after repair_design; setup +3.4 ps and
                                    hold +4.0 ps after 296 hold buffers (21.6 um2);
-                                   its route was running when this page was written
+                                   1,840 nets unrouted and routed again, 5,656
+                                   violations after the first pass, none at the end
+``5_6_fill`` to          688 s     final reports: setup -11.6 ps at SS, hold -2.9 ps
+``6_gds``, reports                 at FF; latest top flop 546.2 ps, latest lane flop
+                                   555.2 ps, skew 75.6 / 71.2 ps at SS / FF
 =======================  ========  ===================================================
+
+From the lane's synthesis to the top's GDS the stages took about 4.9 hours
+of wall time in this sitting (the lane's 4,419 s, then the top's stages
+from the tree on, 13,150 s), against about 5.9 hours for the same span of
+the earlier flow (``runs/make_signoff_rerun.rst``). With the top's signoff
+run of about three hours after it, one ``make signoff`` would still take
+about eight hours, over the six that a sitting allows.
 
 The detailed route took 6,300 s against 3,686 s in the earlier tree's flow
 build, with the grid's denser M6 and M7 and with other jobs loading the
 machine to about 20 runnable threads on 15 cores for most of the route, so
 the share of each was not measured. The enables of the ingress port gate
 read -11.2 ps on the extraction, against -42.7 ps on the global routes, and
-the ECO's setup repair closed them.
+the ECO's setup repair met them at +3.4 ps on that extraction. Routed and
+extracted again, the final top reads them at -11.6 ps: the ECO's own
+reading has no parasitics for the nets it changed, and one ECO cannot see
+what its route does. The class needs margin before the detailed route, a
+scheduled offset or registered enables.
+
+The final top's hold miss (-2.9 ps at FF) is into ``u_symbol_sram_2``'s
+read address, whose rclk the ECO moved by sizing its tap buffer for the
+slew miss below (the pin arrives 371.1 ps at FF against an SRAM mean of
+310.0 ps).
 
 One slew miss stays after the ECO's repair: the input pin of the tap buffer
 of ``u_symbol_sram_2``'s rclk, whose feed was moved to a far tree pin. The
@@ -128,10 +148,8 @@ ports. Each clone is checked at its own clock pin, about 78 ps ahead of its
 registers, and the enable reaches at least 92 clones across the
 ingress in about 260 ps of buffers. The earlier flow met these paths only
 by clocking the port gates later, an offset outside the schedule. On the
-extraction they read -11.2 ps, and the ECO's setup repair met them, so this
-build needs neither a scheduled offset for the ingress port registers nor
-registered enables; the margin is small, and the class is the first to
-watch at sign-off.
+extraction they read -11.2 ps and the ECO's setup repair met them, but the
+final top misses them again by 11.6 ps (below).
 
 Not run or not checked
 ======================

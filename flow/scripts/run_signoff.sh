@@ -87,10 +87,10 @@ stop_if_failed build_top
 # Sign-off of the top, and the checks that need no sign-off output
 # ==============================================================================
 
-# Flat timing reads the flow's final netlists and extraction, since
+# Flat timing reads the flow's final databases and extraction, since
 # sign-off writes its own only during its run. The top cells' IR drop reads
 # sign-off's own solution, so it waits for the top's run.
-final_views=(LANE_NETLIST=build/cpr_lane/6_final.v TOP_NETLIST=build/cpr_top/6_final.v
+final_views=(LANE_NETLIST=build/cpr_lane/6_final.odb TOP_NETLIST=build/cpr_top/6_final.odb
              LANE_SPEF_SLOW=build/cpr_lane/6_final.spef LANE_SPEF_FAST=build/cpr_lane/6_final.spef
              TOP_SPEF_SLOW=build/cpr_top/6_final.spef TOP_SPEF_FAST=build/cpr_top/6_final.spef)
 
