@@ -151,11 +151,51 @@ by clocking the port gates later, an offset outside the schedule. On the
 extraction they read -11.2 ps and the ECO's setup repair met them, but the
 final top misses them again by 11.6 ps (below).
 
+Sign-off and flat timing
+========================
+
+``signoff run signoff/cpr_top.toml -j 8 --only timing --out
+build/signoff_top_timing`` on the final top (a partial run, with the
+layout, DRC, LVS and IR groups left out) gave these failures, among groups
+that were still running when this page was written::
+
+    FAIL  slack        31 of 36 items passed
+      setup/func/SS: -0.011627 ns, dsp_rst_n to u_ingress_u_port_gate_u_cell_clone_89/ENA; 9 endpoints
+      hold/func/FF: -0.002935 ns, u_window/symbol_address[2] to u_symbol_sram_2 raddr_in[2]; 2 endpoints
+      hold/shift/SS: -0.00058 ns, eq_data[23] to u_ingress/port_data[23]; 1 endpoint
+      hold/shift/TT: -0.026012 ns, u_regs/u_host.config_hold[1] to u_regs/u_dsp.config_copy[1]; 51 endpoints
+      hold/shift/FF: -0.053709 ns, u_regs/u_host.config_hold[40] to u_regs/u_dsp.config_copy[40]; 70 endpoints
+    FAIL  electrical   7 of 13 items passed
+      slew/func/SS: clktap_window_symbol_sram_2_macro_rclk/A 0.4427 ns (at most 0.32)
+    PASS  parasitics, corners
+
+The shift-mode hold misses are hclk registers launching into clk_dsp
+registers. The repairs read shift hold through the func constraints
+without the two hold false paths, in which the hclk tree starts at the
+hclk port, about 200 ps of wire away from its mux at SS; in shift both
+trees start at scan_clk, so the hclk paths are read about that much later
+than they are, and hold that the repairs saw met is missed. The earlier
+flow repaired shift hold with the shift constraints in its sixth ECO; the
+fold dropped that, and the repairs must read the shift constraints again.
+
+``checks/run_all.sh flat_timing`` on the final databases and the flow's
+extraction of both levels (``build/checks_final2``) read in func, from
+the clk_dsp port: top flops 479.7 / 508.4 / 546.2 ps (earliest, mean,
+latest), lane flops 489.5 / 519.5 / 567.6 ps and SRAM pins 434.8 / 459.4 /
+494.8 ps at SS, and 326.0 / 355.7 / 397.2, 328.0 / 362.6 / 414.4 and 292.7
+/ 310.0 / 365.5 ps at FF. The latest flop is 567.6 ps against 600, and the
+spread of the flops and of the SRAM pins less their 55 ps is 87.9 ps at SS
+and 94.5 ps at FF against 100 (computed here from the sessions' arrivals).
+Setup in func at SS reads -20.8 ps (the port gate enables) with +4.5 ps at
+the top's own registers and +6.1 ps in the lanes, and hold at FF -2.9 ps
+(the SRAM) with +3.0 ps in the lanes; the lane-to-top hold miss of the
+earlier tree is gone. The shift sessions had not ended.
+
 Not run or not checked
 ======================
 
-- The ECO's route, fill, the final top, sign-off and the project's checks
-  of this build had not ended when this page was written; the README says
-  how far it went.
+- The whole signoff run, the scan shift and four-state simulations, the
+  loop latency and the top cells' IR drop were not run on this build, and
+  the shift sessions of the flat check had not ended.
 - The hclk balance is measured from the mux outputs at SS, not in shift
   with scan_clk.
