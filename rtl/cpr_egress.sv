@@ -4,6 +4,7 @@
 module cpr_egress (
   input  logic             clk,
   input  logic             scan_en,
+  input  logic             dsp_rst_n,
   input  logic             port_rst_n,
   input  logic             rst_n,
   input  logic             push,
@@ -167,7 +168,8 @@ module cpr_egress (
   // ---------------------------------------------------------------------------
   // dm port registers, stage 32
   // ---------------------------------------------------------------------------
-  // The port and distribution copies hold dm_valid low through the two edges
+  // dsp_rst_n from its port clears dm_valid at the edge that samples it low,
+  // and the port and distribution copies hold it low through the two edges
   // before the copy of delay 3 has flushed the stages behind it.
   logic port_clk;
 
@@ -176,7 +178,7 @@ module cpr_egress (
       dm_valid <= 1'b0;
       dm_pilot <= 1'b0;
     end else begin
-      dm_valid <= valid_31 & port_rst_n & rst_n;
+      dm_valid <= valid_31 & dsp_rst_n & port_rst_n & rst_n;
       dm_pilot <= pilot_31;
     end
   end

@@ -480,6 +480,7 @@ module cpr_top
   cpr_egress u_egress (
     .clk         (dsp_clock),
     .scan_en     (scan_en),
+    .dsp_rst_n   (dsp_rst_n),
     .port_rst_n  (port_rst_n),
     .rst_n       (unit_rst_n[4]),
     .push        (push),

@@ -50,12 +50,11 @@ module lane_cartesian
   // Register widths
   // ---------------------------------------------------------------------------
 
-  // Ranges over every magnitude that the polar conversion yields (at most 298)
-  // and every angle: the start magnitude within 1757, x and y within 2896,
-  // and |z| within 1024, 302, 81, 21, 6 and 2 after the fold and iterations
-  // 1, 3, 5, 7 and 9.
-  localparam int START_BITS = 11;
-  localparam int XY_BITS    = 13;
+  // Ranges over every magnitude (0 to 511) and every angle: the start
+  // magnitude within 3014, x and y within 4966, and |z| within 1024, 302, 81,
+  // 21, 6 and 2 after the fold and iterations 1, 3, 5, 7 and 9.
+  localparam int START_BITS = 12;
+  localparam int XY_BITS    = 14;
 
   function automatic int z_bits(int s);
     case (s)

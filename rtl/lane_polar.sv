@@ -117,8 +117,8 @@ module lane_polar
   // Polar form (cycle 6)
   // ---------------------------------------------------------------------------
 
-  // x stays within 0 to 4770 for every input symbol, so x >>> 4 never
-  // reaches the clamp at 511 and the magnitude is taken from bits 12:4.
+  // x stays within 0 to 4770 for every input symbol, so x >>> 3 reaches the
+  // clamp at 511 only when bit 12 is set, and below it is bits 11:3.
   always_ff @(posedge stage_clk[6]) begin
     for (int i = 0; i < LANE_SYMBOLS; i++) begin
       if (!reset_n) begin
@@ -126,7 +126,8 @@ module lane_polar
         magnitude[i] <= '0;
       end else begin
         angle[i]     <= stage_vector[5][i].z;
-        magnitude[i] <= stage_vector[5][i].x[12:4];
+        magnitude[i] <= stage_vector[5][i].x[12] ? MAGNITUDE_WIDTH'(511)
+                                                 : stage_vector[5][i].x[11:3];
       end
     end
   end
