@@ -187,8 +187,11 @@ its budget less the same arrival.
 6 Resets
 ========
 
-Both resets are synchronous and active low, and each is registered at its
-port, so its clock must run while it is asserted (Kemmerer-CPR carrier
+Both resets are synchronous and active low, so each one's clock must run
+while it is asserted. dsp_rst_n is registered at its port, and the dm port
+register also takes it from the port. hresetn acts directly on the register
+file, the status register and the hclk end of both crossings, and a
+registered copy feeds the synchronizer into clk_dsp (Kemmerer-CPR carrier
 frequency and phase recovery, sections 8.2 and 8.3). No flop has an
 asynchronous reset.
 

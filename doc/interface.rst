@@ -16,9 +16,9 @@ dsp_rst_n          in     1          clk_dsp  synchronous reset, active low
 eq_data            in     512        clk_dsp  32 symbols from the equalizer
 eq_valid           in     1          clk_dsp  eq_data holds a beat
 eq_pilot           in     1          clk_dsp  symbol 0 of the beat is a pilot
-dm_data            out    512        clk_dsp  32 corrected symbols to the demapper
+dm_data            out    512        clk_dsp  32 corrected symbols, free while dm_valid is 0
 dm_valid           out    1          clk_dsp  dm_data holds a beat
-dm_pilot           out    1          clk_dsp  pilot mark of the beat
+dm_pilot           out    1          clk_dsp  pilot mark of the beat, free while dm_valid is 0
 hclk               in     1          -        AHB-Lite clock, 250 MHz
 hresetn            in     1          hclk     AHB-Lite reset, synchronous, active low
 hsel               in     1          hclk     slave select
@@ -127,14 +127,21 @@ register or resource.
 Case                                                  Outcome
 ====================================================  ============================================
 Write to a configuration register while the bundle    The clk_dsp copy ends equal to the last
-is in flight to clk_dsp                               write. Intermediate values may be skipped.
+is in flight to clk_dsp                               write, within 4 hclk plus 8 clk_dsp cycles
+                                                      of its data phase's end (specification,
+                                                      section 8.4). Intermediate values may be
+                                                      skipped.
 Read of a configuration register during a transfer    Returns the last value written in hclk.
 Write followed at once by a read of the same          The read returns the new value.
 register
 Status read while a slip decision or lock change      Returns one whole snapshot, taken before or
-updates the status                                    after the change. STATUS, SLIP_COUNT,
-                                                      FREQUENCY and PILOT_COUNT read one after
-                                                      another may come from different snapshots.
+updates the status                                    after the change and at most 8 hclk plus 4
+                                                      clk_dsp cycles before the end of the read's
+                                                      data phase. STATUS, SLIP_COUNT, FREQUENCY
+                                                      and PILOT_COUNT read one after another may
+                                                      come from different snapshots, each no
+                                                      older than that of the read before, since
+                                                      all four load from one snapshot register.
 Write in the last data phase before hresetn is        The register is reset at the next edge.
 sampled low
 AHB transfer in the first cycle after hresetn         Accepted.

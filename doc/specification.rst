@@ -68,9 +68,13 @@ complement. Symbol s of a beat occupies bus bits 16s+15 down to 16s. Symbol 0
 is the earliest in time. Lane k owns symbols 4k to 4k+3, and its symbol i is
 beat symbol 4k+i.
 
-The nominal constellation has the coordinates -112, -80, -48, -16, 16, 48, 80
-and 112 (grid unit 16). Its nine rings have squared radii of 2, 10, 18, 26,
-34, 50, 58, 74 and 98 grid units, numbered 0 to 8.
+The equalizer must deliver the nominal constellation at grid unit 8, with the
+coordinates -56, -40, -24, -8, 8, 24, 40 and 56. The corner points then have
+a radius of 79.2, so every point fits the 8-bit input at any carrier phase
+with about 48 LSB left for noise. Its nine rings have squared radii of 2, 10,
+18, 26, 34, 50, 58, 74 and 98 grid units, numbered 0 to 8. The output
+carries the derotated constellation at twice the input scale (grid unit 16,
+coordinates -112 to 112).
 
 2.2 Angles
 ----------
@@ -102,7 +106,7 @@ signed x and y and four fraction bits.
 2. For i = 0 to 9: if y >= 0, then x' = x + (y >>> i), y' = y - (x >>> i),
    z' = z + A_i. Otherwise x' = x - (y >>> i), y' = y + (x >>> i),
    z' = z - A_i. All three use the old x and y.
-3. The angle theta is z modulo 4096. The magnitude m is ``min(x >>> 4, 511)``
+3. The angle theta is z modulo 4096. The magnitude m is ``min(x >>> 3, 511)``
    (9 bits).
 
 The iteration angles are as follows, each ``floor(atan(2^-i) * 4096 / 2pi +
@@ -113,7 +117,9 @@ i      0    1    2    3    4    5    6    7    8    9
 A_i    512  302  160  81   41   20   10   5    3    1
 =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
-The CORDIC gain K is 1.64676, so m is about 1.647 times the radius. Cycle 1
+The CORDIC gain K is 1.64676, so m is about 2K = 3.29 times the radius in
+input LSB (26.35 per grid unit), and the thresholds of section 3.2 fall
+midway between the rings. Cycle 1
 holds the fold and iterations 0 and 1, cycles 2 to 5 two iterations each, and
 cycle 6 registers theta and m.
 
@@ -241,7 +247,8 @@ cycle 19. The output angle, registered at cycle 20, is::
 -----------------------------------------------------------
 
 The start vector is ``x = (m * 1510) >> 8``, y = 0, which removes the gain of
-both CORDICs (16 / K^2 = 5.900). With z = wrap4096(theta_out), the fold
+both CORDICs (16 / K^2 = 5.900) and leaves the output at twice the input
+scale (section 2.1). With z = wrap4096(theta_out), the fold
 negates x and sets z = wrap4096(z - 2048) when z >= 1024 or z < -1024 (cycle
 20). Ten rotation iterations follow, two per cycle at cycles 21 to 25: if
 z >= 0, then x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A_i; otherwise
@@ -339,8 +346,8 @@ The lock detector runs at stage A on valid beats, whatever the value of
 LOOP_ENABLE. It counts consecutive beats that disagree with its state:
 a magnitude of E below LOCK_THRESHOLD while acquiring, or one at or above
 LOCK_THRESHOLD while locked. A
-beat that agrees clears the count. When the count reaches LOCK_COUNT (a count
-of 0 or 1 acts at the first disagreeing beat), the state changes and the count
+beat that agrees clears the count. When the count reaches or passes
+LOCK_COUNT (a count of 0 or 1 acts at the first disagreeing beat), the state changes and the count
 is cleared. The new state applies to the gains from the next beat. Leaving
 lock is a loss of lock (section 6.2).
 
@@ -415,9 +422,10 @@ beat as dm_pilot.
 Each read-out symbol is rotated by -90 Qc degrees, Qc being the correction in
 force at its beat and lane (section 6.3): Qc = 1 maps (I, Q) to (Q, -I), 2 to
 (-I, -Q) and 3 to (-Q, I). The rotation register is stage 31 and the dm port
-register stage 32. ``dm_valid`` is 1 for each beat read out, and 0 in every
-cycle after an edge at which dsp_rst_n is sampled low until 120 beats have
-been written after the reset.
+register stage 32. ``dm_valid`` is 1 for each beat read out. It is 0 in the
+cycle that follows an edge at which dsp_rst_n is sampled low, and stays 0
+until 120 beats have been written after release. The dm port register takes
+dsp_rst_n from its port for this.
 
 5.5 Latency
 -----------
@@ -462,8 +470,8 @@ taken as index B/2.
 ----------
 
 eq_pilot marks a beat whose symbol 0 is a pilot. Every pilot is the outer-ring
-QPSK point of the quadrant set in PILOT_SYMBOL (0: +112 +112j, 1: -112 +112j,
-2: -112 -112j, 3: +112 -112j). A pilot is accepted when SLIP_ENABLE is 1 and
+QPSK point of the quadrant set in PILOT_SYMBOL (0: +56 +56j, 1: -56 +56j,
+2: -56 -56j, 3: +56 -56j, at the input scale). A pilot is accepted when SLIP_ENABLE is 1 and
 at least 16 scanned beats have passed since the previous accepted pilot. Beats
 are compared by number, so a pilot at beat p lies p - p' beats after one at
 beat p'. Other pilot marks are passed to dm_pilot and otherwise ignored. An
@@ -499,9 +507,10 @@ slip increments SLIP_COUNT.
 Each decision that changes Qc queues its start position and new value. The
 egress applies a queued value from its start position on, so every symbol read
 out from that beat and lane carries the new Qc. Before the first decision
-after a reset, Qc is 0. Decisions are made a few cycles after the pilot beat
-leaves the lanes, well before the earliest start position (at most 64 beats
-before the pilot) is read out.
+after a reset, Qc is 0. Qc, QC_VALID, SLIP_COUNT and PILOT_COUNT take a
+pilot's decision at the edge at which the pilot beat reaches top stage 30,
+well before the earliest start position (at most 64 beats before the pilot)
+is read out.
 
 
 7 Gaps in eq_valid
@@ -546,7 +555,8 @@ enable. Every gate enable is ORed with its domain's reset.
 -----------------
 
 dsp_rst_n is synchronous to clk_dsp and active low. It is registered at the
-port and distributed in two more register levels. A register is reset by the
+port and distributed in two more register levels, and the dm port register
+also takes it from the port (section 5.4). A register is reset by the
 copy whose delay does not exceed its pipeline stage, and every register from
 stage 3 on, all loop and slip state included, by the copy of delay 3. All
 beats in flight are therefore flushed at once, the loop state starts afresh,
@@ -554,8 +564,7 @@ and the first beat after release is accepted and meets a fully reset
 pipeline.
 
 - A beat sampled with dsp_rst_n low is discarded.
-- dm_valid is 0 at every edge after one at which dsp_rst_n is sampled low,
-  until 120 beats have been written after release.
+- dm_valid follows section 5.4.
 - The configuration copy in the clk_dsp domain and both crossings are not
   reset by dsp_rst_n, so the programmed configuration applies after a
   clk_dsp reset alone.
@@ -566,8 +575,9 @@ pipeline.
 8.3 hclk reset
 --------------
 
-hresetn is synchronous to hclk and active low, as AHB-Lite defines it. It is
-registered at the port.
+hresetn is synchronous to hclk and active low, as AHB-Lite defines it. The
+register file, the status register and the hclk end of both crossings take
+it directly. A registered copy feeds the two-stage synchronizer into clk_dsp.
 
 - A transfer whose address phase is sampled with hresetn low is ignored. The
   first transfer after release is accepted.
@@ -583,8 +593,13 @@ Configuration crosses from hclk to clk_dsp as one bundle under a toggle
 request and acknowledge, each through a two-stage synchronizer. A write to a
 configuration register marks the bundle for transfer. While a transfer is in
 flight the bundle is held, and a later write is sent by the next transfer, so
-the clk_dsp copy always ends equal to the last values written. Status crosses
-back the same way, as one snapshot per transfer, repeated continuously.
+the clk_dsp copy always ends equal to the last values written. A write
+reaches the clk_dsp copy within 1 hclk plus 4 clk_dsp cycles after the end of
+its data phase when no transfer is in flight, and within 4 hclk plus 8
+clk_dsp cycles when it just misses one. Status crosses back the same way, as
+one snapshot per transfer, repeated continuously. These bounds, and the age
+of a status read in the interface description (section 5), include one cycle
+at each synchronizer passed, for a sample taken as its input changes.
 
 The synchronizer stages (``cpr_sync``) carry no reset. They settle within two
 cycles of their input, which comes from reset registers.
