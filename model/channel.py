@@ -8,10 +8,10 @@ import numpy as np
 
 from cpr_model import BEAT_SYMBOLS, Stimulus
 
-GRID        = 16
+GRID        = 8       # LSB per unit of LEVELS, coordinates -56 to 56
 LEVELS      = np.array([-7, -5, -3, -1, 1, 3, 5, 7])
 SHAPING     = 0.04
-PILOT_POINT = complex(112, 112)
+PILOT_POINT = complex(56, 56)
 
 
 def shaped_points(rng, count, shaping=SHAPING):
@@ -95,13 +95,13 @@ class Stream:
     phase:       np.ndarray   # channel phase in degrees per cycle and symbol
 
 
-def build_stream(schedule, impairments, seed, pilot_symbol=0):
+def build_stream(schedule, impairments, seed, pilot_symbol=0, shaping=SHAPING):
     rng = np.random.default_rng(seed)
     cycles = schedule.cycles
     beats = schedule.beat_cycles()
     count = len(beats) * BEAT_SYMBOLS
 
-    points = shaped_points(rng, count).reshape(len(beats), BEAT_SYMBOLS)
+    points = shaped_points(rng, count, shaping).reshape(len(beats), BEAT_SYMBOLS)
     pilots = schedule.pilot[beats] == 1
     points[pilots, 0] = pilot_point(pilot_symbol)
 

@@ -121,7 +121,7 @@ def lane_polar(i, q):
         x, y = (np.where(up, x + (y >> k), x - (y >> k)),
                 np.where(up, y - (x >> k), y + (x >> k)))
         z = np.where(up, z + angle, z - angle)
-    return z % 4096, np.minimum(x >> 4, 511)
+    return z % 4096, np.minimum(x >> 3, 511)
 
 
 def nco_angles(nco_base, nco_freq):
@@ -663,8 +663,9 @@ class CprModel:
             if t >= cycles or STAGE_DM >= kill[writer]:
                 continue
 
-            # dm_valid drops at the edge after a low sample, before the flush reaches egress
-            if min(rst_n[t - 1], rst_n[t - 2], rst_n[t - 3]) == 0:
+            # dm_valid drops at the edge that samples dsp_rst_n low (the port
+            # itself) and stays low until the flush reaches egress
+            if min(rst_n[t], rst_n[t - 1], rst_n[t - 2], rst_n[t - 3]) == 0:
                 continue
 
             source = slot_of[(int(epoch[writer]), int(beat[writer]) - WINDOW_DELAY)]
@@ -735,8 +736,8 @@ def measure_loop_latency():
     stim.dsp_rst_n[:8] = 0
     entry = 20
     stim.eq_valid[entry] = 1
-    stim.eq_i[entry] = 112
-    stim.eq_q[entry] = 64
+    stim.eq_i[entry] = 56
+    stim.eq_q[entry] = 32
     trace = CprModel(Config(kp_acq=0, ki_acq=31)).run(stim)
     changed = np.flatnonzero(trace.cycle["nco_base"][:, 0] != 0)
     return int(changed[0]) - (entry + LANE_OFFSET)

@@ -11,7 +11,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from channel import Impairments, Schedule, build_stream, join_streams
+from channel import GRID, SHAPING, Impairments, Schedule, build_stream, join_streams
 from cpr_model import (BEAT_SYMBOLS, CONFIG_REGISTERS, LANES, RESET_VALUES,
                        REG_ACQ_GAIN, REG_CONTROL, REG_FREQUENCY, REG_ID,
                        REG_LOCK_CONFIG, REG_PILOT_COUNT, REG_SLIP_COUNT,
@@ -69,6 +69,7 @@ class Case:
     records:        bool = False
     decision_reads: bool = False
     phases:         list = field(default_factory=list)
+    shaping:        float = SHAPING                       # 0 for uniform 64-QAM
 
 
 def default_writes(config):
@@ -100,7 +101,7 @@ def case_workload():
     reads = [(int(end) - 12, REG_ID), (int(end) - 10, REG_STATUS),
              (int(end) - 8, REG_PILOT_COUNT)]
     return Case("workload", cycles, config, schedule,
-                Impairments(frequency=0.01, linewidth=0.05, noise=2.0, phase=20.0),
+                Impairments(frequency=0.01, linewidth=0.05, noise=1.0, phase=20.0),
                 seed=101, writes=default_writes(config), reads=reads)
 
 
@@ -113,7 +114,7 @@ def case_acquire():
     reads = [(340, REG_STATUS), (341, REG_FREQUENCY), (343, REG_PILOT_COUNT),
              (344, REG_SLIP_COUNT)]
     return Case("acquire", cycles, config, schedule,
-                Impairments(frequency=0.03, noise=2.0, phase=-30.0),
+                Impairments(frequency=0.03, noise=1.0, phase=-30.0),
                 seed=202, writes=default_writes(config), reads=reads)
 
 
@@ -124,7 +125,7 @@ def case_phase_noise():
     schedule.pilots(32)
     config = Config()
     return Case("phase_noise", cycles, config, schedule,
-                Impairments(frequency=0.005, linewidth=0.15, noise=0.8, phase=5.0),
+                Impairments(frequency=0.005, linewidth=0.15, noise=0.4, phase=5.0),
                 seed=303, writes=default_writes(config))
 
 
@@ -135,7 +136,7 @@ def case_ramp():
     schedule.pilots(32)
     config = Config(loop_enable=0)
     return Case("ramp", cycles, config, schedule,
-                Impairments(frequency=0.2, noise=1.0),
+                Impairments(frequency=0.2, noise=0.5),
                 seed=404, writes=default_writes(config))
 
 
@@ -146,7 +147,7 @@ def case_alternate():
     schedule.pilots(32)
     config = Config(loop_enable=0)
     return Case("alternate", cycles, config, schedule,
-                Impairments(alternate=10.0, noise=1.0),
+                Impairments(alternate=10.0, noise=0.5),
                 seed=505, writes=default_writes(config), records=True)
 
 
@@ -157,7 +158,7 @@ def case_heavy_noise():
     schedule.pilots(32)
     config = Config(loop_enable=0)
     return Case("heavy_noise", cycles, config, schedule,
-                Impairments(frequency=0.05, noise=6.0),
+                Impairments(frequency=0.05, noise=3.0),
                 seed=1212, writes=default_writes(config))
 
 
@@ -178,12 +179,12 @@ def case_slips():
              (700, 3, 64.0),
              (775, 4, 64.0),               # slip, then a genuine step into lane 7
              (790, 7, 38.0),
-             (880, 2, 33.5),               # genuine steps of both signs in one beat,
-             (880, 5, -33.0),              # of equal rank
+             (880, 2, 32.0),               # genuine steps of both signs in one beat,
+             (880, 5, -33.5),              # of equal rank
              (890, 0, 180.0)]              # half turn, seen only by the pilot
     steps = slip_steps(slips)
     return Case("slips", cycles, config, schedule,
-                Impairments(phase=90.0, noise=1.5, steps=steps),
+                Impairments(phase=90.0, noise=0.75, steps=steps),
                 seed=606, writes=default_writes(config),
                 slips=[s for s in slips if 45.0 < abs(s[2]) < 90.0])
 
@@ -202,9 +203,9 @@ def case_poor_fit():
     # burst over lanes 4 to 6 and fits poorly.
     genuine = (70, 0, 40.0)
     slip = (80, 5, -SLIP_DEGREES)
-    burst = (80 * BEAT_SYMBOLS + 16, 12, 14.0)
+    burst = (80 * BEAT_SYMBOLS + 16, 12, 7.0)
     return Case("poor_fit", cycles, config, schedule,
-                Impairments(phase=20.0, noise=1.5, steps=slip_steps([genuine, slip]),
+                Impairments(phase=20.0, noise=0.75, steps=slip_steps([genuine, slip]),
                             bursts=(burst,)),
                 seed=1319, writes=default_writes(config), slips=[slip])
 
@@ -220,7 +221,7 @@ def case_ring_edge():
     # degrees off the others, so that a ring 5 symbol there lies at the edge of
     # the middle point's region in that rotation.
     return Case("ring_edge", cycles, config, schedule,
-                Impairments(phase=40.8, noise=1.0, pattern=(15.0, 0.0, 0.0, 0.0)),
+                Impairments(phase=40.8, noise=0.5, pattern=(15.0, 0.0, 0.0, 0.0)),
                 seed=1515, writes=default_writes(config))
 
 
@@ -238,7 +239,7 @@ def case_gaps():
     schedule.gap(after + 6, 1)
     config = Config()
     return Case("gaps", cycles, config, schedule,
-                Impairments(frequency=0.01, linewidth=0.05, noise=2.0, phase=-10.0),
+                Impairments(frequency=0.01, linewidth=0.05, noise=1.0, phase=-10.0),
                 seed=707, writes=default_writes(config))
 
 
@@ -262,7 +263,7 @@ def case_dsp_reset():
              (int(np.searchsorted(beats, 1140)) + 3, 4, SLIP_DEGREES),    # first pilot's beat
              (int(np.searchsorted(beats, 1140)) + 45, 5, -SLIP_DEGREES)]
     return Case("dsp_reset", cycles, config, schedule,
-                Impairments(frequency=0.002, noise=1.5, phase=200.0, steps=slip_steps(slips)),
+                Impairments(frequency=0.002, noise=0.75, phase=200.0, steps=slip_steps(slips)),
                 seed=808, writes=default_writes(config), slips=slips)
 
 
@@ -284,7 +285,7 @@ def case_relock():
     reads = [(290, REG_STATUS), (291, REG_PILOT_COUNT), (292, REG_SLIP_COUNT),
              (293, REG_FREQUENCY)]
     return Case("relock", cycles, config, schedule,
-                Impairments(frequency=0.01, noise=1.0, phase=-20.0),
+                Impairments(frequency=0.01, noise=0.5, phase=-20.0),
                 seed=1111, writes=writes, reads=reads)
 
 
@@ -311,7 +312,7 @@ def case_ahb_reset():
     pulses = [310, 321, 333, 344]
     reads += [(pulse + n, REG_PILOT_COUNT) for pulse in pulses for n in (1, 2, 3)]
     return Case("ahb_reset", cycles, config, schedule,
-                Impairments(frequency=0.01, noise=2.0, phase=30.0),
+                Impairments(frequency=0.01, noise=1.0, phase=30.0),
                 seed=909, writes=writes, reads=reads,
                 hresets=[(199, 6)] + [(pulse, 1) for pulse in pulses])
 
@@ -348,7 +349,7 @@ def case_registers():
     slips = [(70, 4, SLIP_DEGREES), (100, 2, -SLIP_DEGREES), (150, 6, SLIP_DEGREES),
              (190, 1, -SLIP_DEGREES)]
     return Case("registers", cycles, config, schedule,
-                Impairments(frequency=0.003, noise=1.5, phase=45.0 + 90.0,
+                Impairments(frequency=0.003, noise=0.75, phase=45.0 + 90.0,
                             steps=slip_steps(slips)),
                 seed=1010, writes=writes, reads=reads, slips=slips, decision_reads=True)
 
@@ -371,7 +372,7 @@ def case_lock_loss():
     end = int(cycles * DSP_PERIOD / HCLK_PERIOD)
     reads = [(end - 12, REG_STATUS), (end - 10, REG_SLIP_COUNT), (end - 8, REG_PILOT_COUNT)]
     return Case("lock_loss", cycles, config, schedule,
-                Impairments(frequency=0.001, noise=1.5, phase=10.0, steps=slip_steps(slips)),
+                Impairments(frequency=0.001, noise=0.75, phase=10.0, steps=slip_steps(slips)),
                 seed=1616, writes=default_writes(config), reads=reads, slips=slips)
 
 
@@ -385,7 +386,7 @@ def case_rising_half_turn():
     # The rising residual leaves no transition with u < 0 in the interval of
     # the pilot at beat 128, and the half turn is seen only by that pilot.
     return Case("rising_half_turn", cycles, config, schedule,
-                Impairments(frequency=0.2, noise=1.0, steps=slip_steps([(100, 3, 180.0)])),
+                Impairments(frequency=0.2, noise=0.5, steps=slip_steps([(100, 3, 180.0)])),
                 seed=1818, writes=default_writes(config))
 
 
@@ -400,8 +401,52 @@ def case_falling_half_turn():
     # estimate stays put reads u = 0. The seed was searched for an interval of
     # 16 beats (the pilot at beat 128) in which none does.
     return Case("falling_half_turn", cycles, config, schedule,
-                Impairments(frequency=-2.0, noise=1.0, steps=slip_steps([(120, 3, 180.0)])),
-                seed=1707, writes=default_writes(config))
+                Impairments(frequency=-2.0, noise=0.5, steps=slip_steps([(120, 3, 180.0)])),
+                seed=1723, writes=default_writes(config))
+
+
+def case_rotated_grid():
+    cycles = 700
+    schedule = Schedule(cycles)
+    schedule.traffic(FIRST_BEAT, cycles)
+    schedule.pilots(32)
+    config = Config(loop_enable=0)
+
+    # Uniform 64-QAM turned by 45 degrees without noise: the corner points lie
+    # on the axes at 7 * sqrt(2) grid steps, 79 LSB, where the grid of unit 16
+    # clipped them at 127 and every corner was decided wrong.
+    return Case("rotated_grid", cycles, config, schedule, Impairments(phase=45.0),
+                seed=1919, writes=default_writes(config), shaping=0.0)
+
+
+def case_rotated_sweep():
+    cycles = 800
+    schedule = Schedule(cycles)
+    schedule.traffic(FIRST_BEAT, cycles)
+    schedule.pilots(32)
+    config = Config()
+
+    # Uniform 64-QAM without noise under a frequency offset that the loop
+    # acquires (lock at cycle 518), so that the received grid turns through
+    # every angle, 439 degrees, within the dm window.
+    return Case("rotated_sweep", cycles, config, schedule, Impairments(frequency=0.035),
+                seed=2020, writes=default_writes(config), shaping=0.0)
+
+
+def case_overload():
+    cycles = 560
+    schedule = Schedule(cycles)
+    schedule.traffic(FIRST_BEAT, cycles)
+    schedule.pilots(32)
+    config = Config(loop_enable=0)
+
+    # Noise bursts of 100 LSB drive the input to its rails, so that the
+    # Cartesian conversion sees magnitudes up to the clamp at 511. The grid
+    # with its noise stays below 290.
+    bursts = tuple((beat * BEAT_SYMBOLS, 4 * BEAT_SYMBOLS, 100.0) for beat in (20, 60, 100))
+    return Case("overload", cycles, config, schedule,
+                Impairments(phase=10.0, noise=0.5, bursts=bursts),
+                seed=2121, writes=default_writes(config))
 
 
 PHASES = {"workload":          case_workload,
@@ -410,6 +455,9 @@ PHASES = {"workload":          case_workload,
           "ramp":              case_ramp,
           "rising_half_turn":  case_rising_half_turn,
           "falling_half_turn": case_falling_half_turn,
+          "rotated_grid":      case_rotated_grid,
+          "rotated_sweep":     case_rotated_sweep,
+          "overload":          case_overload,
           "alternate":         case_alternate,
           "heavy_noise":       case_heavy_noise,
           "ring_edge":         case_ring_edge,
@@ -431,11 +479,12 @@ PHASES = {"workload":          case_workload,
 # configuration share a run. Each phase opens with its own dsp_rst_n pulse
 # and idle lead-in and behaves as it would alone.
 RUN_PHASES = {"workload":    ("workload",),
-              "acquire":     ("acquire", "gaps"),
+              "acquire":     ("acquire", "gaps", "rotated_sweep"),
               "phase_noise": ("phase_noise",),
               "ramp":        ("ramp", "rising_half_turn", "falling_half_turn"),
               "alternate":   ("alternate",),
-              "heavy_noise": ("heavy_noise", "ring_edge"),
+              "heavy_noise": ("heavy_noise", "ring_edge", "rotated_grid",
+                              "overload"),
               "slips":       ("slips", "poor_fit"),
               "dsp_reset":   ("dsp_reset",),
               "relock":      ("relock",),
@@ -672,7 +721,8 @@ def report_slips(case, trace):
 def symbol_errors(trace, stream):
     cycle = trace.cycle
     out = np.flatnonzero(cycle["dm_valid"])
-    sent = stream.transmitted[cycle["dm_slot"][out]] / 16
+    # sent points at the input grid, dm symbols at the output grid of unit 16
+    sent = stream.transmitted[cycle["dm_slot"][out]] / GRID
 
     def decide(x):
         return np.clip(2 * np.round((x / 16 - 1) / 2) + 1, -7, 7)
@@ -700,7 +750,7 @@ def error_by_position(trace, stream, interpolate=True, first_beat=200):
 def run_case(case):
     check_configuration(case)
     stream = join_streams([build_stream(p.schedule, p.impairments, p.seed,
-                                        pilot_symbol=p.config.pilot_symbol)
+                                        pilot_symbol=p.config.pilot_symbol, shaping=p.shaping)
                            for p in case.phases or [case]])
     model = CprModel(case.config)
     trace = model.run(stream.stimulus)

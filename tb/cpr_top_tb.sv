@@ -163,6 +163,8 @@ module cpr_top_tb;
   int           first_beat;
   int           last_beat;
   int           output_beats;
+  int           reset_edges;
+  logic         sampled_rst_n;
 
   int           next_action;
   bit           read_open;
@@ -368,6 +370,20 @@ module cpr_top_tb;
     end
   endfunction
 
+  // dsp_rst_n as each clk_dsp edge samples it at the port
+  always @(posedge clk_dsp)
+    sampled_rst_n <= dsp_rst_n;
+
+  // Independent of the model: dm_valid is 0 after every edge that samples
+  // dsp_rst_n low, the opening pulse included.
+  function automatic void check_reset_gate(input int c);
+    if (sampled_rst_n !== 1'b0)
+      return;
+    reset_edges++;
+    if (dm_valid !== 1'b0)
+      mismatch($sformatf("cycle %0d dm_valid %b after an edge that sampled dsp_rst_n low", c, dm_valid));
+  endfunction
+
   // Each word goes in at the falling edge before its rising edge, and the
   // outputs are judged at the falling edge after it. Outputs before the end
   // of the opening dsp_rst_n pulse are not judged.
@@ -376,6 +392,7 @@ module cpr_top_tb;
     for (int c = 0; c < cycles; c++) begin
       @(posedge clk_dsp);
       @(negedge clk_dsp);
+      check_reset_gate(c);
       if (c >= settle)
         check_dm(c);
       if (c + 1 < cycles)
@@ -386,9 +403,9 @@ module cpr_top_tb;
   // ---------------------------------------------------------------------------
   // Lane reset check
   // ---------------------------------------------------------------------------
-  // Nominal points, varied by beat
+  // Nominal points of the input grid (unit 8), varied by beat
   function automatic logic [cpr_pkg::LANE_DATA_WIDTH-1:0] lane_beat(input int number);
-    logic [7:0]                          coordinate [4] = '{8'd112, 8'd48, -8'sd48, -8'sd112};
+    logic [7:0]                          coordinate [4] = '{8'd56, 8'd24, -8'sd24, -8'sd56};
     logic [cpr_pkg::LANE_DATA_WIDTH-1:0] beat;
 
     for (int s = 0; s < 4; s++)
@@ -573,6 +590,7 @@ module cpr_top_tb;
       else
         $display("FIGURE symbols_per_cycle 0");
     end
+    $display("reset check: %0d edges sampled dsp_rst_n low, dm_valid judged after each", reset_edges);
     $display("FIGURE cycles %0d", cycles);
     $display("test %s: %0d cycles judged from cycle %0d, %0d beats, %0d reads, %0d errors",
              test, compared_cycles, settle, compared_beats, compared_reads, errors);
@@ -614,6 +632,7 @@ module cpr_top_tb;
     first_beat      = -1;
     last_beat       = -1;
     output_beats    = 0;
+    reset_edges     = 0;
     next_action     = 0;
     read_open       = 0;
     write_open      = 0;

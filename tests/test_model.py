@@ -6,14 +6,16 @@ import os
 import sys
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
+import channel
 import cpr_model
 import gen_cases
-from cpr_model import (LANES, PILOT_HORIZON, REG_ACQ_GAIN, ROTATIONS, STAGE_LANE_OUT,
-                       STAGE_SCAN, CprModel, lane_interp, lane_step, measure_loop_latency,
-                       spine_quadrants, wrap1024)
+from cpr_model import (LANES, PILOT_HORIZON, REG_ACQ_GAIN, ROTATIONS, STAGE_DM, STAGE_LANE_OUT,
+                       STAGE_SCAN, WINDOW_DELAY, CprModel, lane_interp, lane_step,
+                       measure_loop_latency, spine_quadrants, wrap1024)
 
 
 def degrees(value):
@@ -312,6 +314,67 @@ def test_half_turn_after_a_falling_residual_starts_at_the_only_candidate():
     assert decision.start == decision.negative[1] != (decision.beat, 0)
 
 
+# -----------------------------------------------------------------------------
+# Input scale and dm_valid at a reset
+# -----------------------------------------------------------------------------
+
+ROTATED_PHASES = {"rotated_grid": "heavy_noise", "rotated_sweep": "acquire"}
+
+
+@pytest.mark.parametrize("name", sorted(ROTATED_PHASES))
+def test_rotated_uniform_grid_is_decided_without_error(name):
+    assert name in gen_cases.RUN_PHASES[ROTATED_PHASES[name]]
+    case = gen_cases.PHASES[name]()
+    assert case.impairments.noise == 0 and not case.impairments.bursts and case.shaping == 0
+    _, lines, trace, stream = gen_cases.run_case(case)
+    print("\n".join(lines))
+
+    # outer points at every rotation of the input: corners sent, and the
+    # channel phase at 45 degrees or through every angle within the dm window
+    out = np.flatnonzero(trace.cycle["dm_valid"])
+    sent = stream.transmitted[trace.cycle["dm_slot"][out]] / channel.GRID
+    assert ((np.abs(sent.real) == 7) & (np.abs(sent.imag) == 7)).sum() >= 100
+    phase = stream.phase[trace.cycle["dm_slot"][out]]
+    if case.config.loop_enable:
+        assert case.impairments.frequency and phase.max() - phase.min() >= 360.0
+    else:
+        assert np.all(phase == 45.0)
+
+    wrong, total = gen_cases.symbol_errors(trace, stream)
+    print(f"{name}: {wrong} of {total} dm symbols wrong")
+    assert total >= 9000 and wrong == 0
+
+
+def test_overload_reaches_the_magnitude_clamp_at_the_output():
+    assert "overload" in gen_cases.RUN_PHASES["heavy_noise"]
+    _, _, trace, _ = gen_cases.run_case(gen_cases.PHASES["overload"]())
+    out = np.flatnonzero(trace.cycle["dm_valid"])
+    magnitude = trace.slot["magnitude"][trace.cycle["dm_slot"][out]]
+
+    # 298 is the largest magnitude of x >> 4, which the Cartesian widths of
+    # 11 and 13 bits covered
+    assert (magnitude == 511).sum() >= 32
+    assert ((magnitude > 298) & (magnitude < 511)).sum() >= 100
+
+
+def test_dm_valid_drops_at_the_edge_that_samples_dsp_rst_n_low():
+    case = gen_cases.RUNS["dsp_reset"]()
+    _, _, trace, _ = gen_cases.run_case(case)
+    rst_n = trace.stimulus.dsp_rst_n
+    dm_valid = trace.cycle["dm_valid"]
+    assert not dm_valid[rst_n == 0].any()
+
+    # a one-cycle reset while a beat leaves in every cycle: the beat due at the
+    # edge that samples it low has passed its window and is not flushed, so
+    # only the port's own dsp_rst_n holds it back
+    beat, kill = trace.slot["beat"], trace.slot["kill"]
+    held = [t for t in np.flatnonzero(rst_n == 0)
+            if rst_n[t - 1] and rst_n[t + 1] and dm_valid[t - 40:t].all()
+            and beat[t - STAGE_DM] >= WINDOW_DELAY and kill[t - STAGE_DM] > STAGE_DM]
+    assert held
+    assert all(dm_valid[t + 1:t + 4].sum() == 0 for t in held)
+
+
 def test_joined_runs_repeat_their_phases():
     for name, phases in gen_cases.RUN_PHASES.items():
         if len(phases) == 1:
@@ -323,10 +386,9 @@ def test_joined_runs_repeat_their_phases():
             for file_name in ("stim.hex", "expect.hex"):
                 lines = alone[file_name].splitlines()[1:]
                 within = files[file_name].splitlines()[start:start + len(lines)]
-                # the first edge of a phase still shows the beat that the
-                # phase before it sent out
-                skip = 1 if file_name == "expect.hex" and start > 1 else 0
-                assert within[skip:] == lines[skip:], f"{name}: {phase} {file_name}"
+                # dm_valid drops at the first edge of a phase, which samples
+                # dsp_rst_n low, so no beat of the phase before shows there
+                assert within == lines, f"{name}: {phase} {file_name}"
             start += len(lines)
 
 
