@@ -13,6 +13,12 @@ specification and is bit-exact at every clk_dsp cycle. Its generator
 dm_data and dm_pilot in every cycle where dm_valid is 1. The lanes are
 verified where they stand, inside the top.
 
+The channel places 64-QAM at the equalizer's grid of unit 8 (coordinates
+-56 to 56, corner radius 79.2 LSB), and every noise and burst figure of a
+case is a deviation per dimension in LSB of that input. The dm output keeps
+the grid of unit 16, so the model's symbol count decides dm symbols at unit
+16 against the sent points at unit 8.
+
 A lane inside the top shows its outputs only through valid beats, so a lane
 register that a reset fails to clear stays hidden there. The dsp_reset run
 therefore also drives a lane of its own, outside the top. After a reset that
@@ -27,9 +33,13 @@ bench. Each phase opens with its own dsp_rst_n pulse and idle lead-in, which
 return the data path, loop and slip state to reset, so a phase behaves as it
 would in a run of its own. The model test
 ``test_joined_runs_repeat_their_phases`` holds the generator to this: the
-vectors of a joined run are those of its phases run alone, except the first
-output cycle of a later phase, which still shows the last beat of the phase
-before it.
+vectors of a joined run are exactly those of its phases run alone. dm_valid
+is 0 after the edge that samples dsp_rst_n low, so no beat of the phase
+before shows in the first output cycle of a later phase.
+
+The testbench also checks that rule without the model. After every clk_dsp
+edge at which dsp_rst_n was sampled low, the opening pulse included, dm_valid
+must be 0, and each run prints how many such edges it judged.
 
 2 Vector files
 ==============
@@ -84,6 +94,10 @@ workload                        continuous traffic with frequency offset, phase 
 acquire      acquire            large frequency offset, acquisition and hand-over to tracking,
                                 STATUS and FREQUENCY read after the traffic
 \            gaps               eq_valid gaps of one and several cycles, a gap after a pilot
+\            rotated_sweep      uniform 64-QAM without noise and an offset of 0.035 degrees
+                                per symbol, which the loop acquires, so that the input grid
+                                turns through 439 degrees in the dm window. Every dm symbol
+                                must be decided right.
 phase_noise                     Wiener phase noise tracking. The model reports the error
                                 variance by symbol position.
 ramp         ramp               loop disabled, residual of 0.2 degrees per symbol crossing 45
@@ -94,7 +108,7 @@ ramp         ramp               loop disabled, residual of 0.2 degrees per symbo
                                 every 16 beats and a half turn inside an interval whose
                                 transitions all read u < 0 (section 3.2)
 alternate                       phase offsets alternating +10 and -10 degrees per beat
-heavy_noise  heavy_noise        loop disabled, noise of 6 LSB per dimension and a residual of
+heavy_noise  heavy_noise        loop disabled, noise of 3 LSB per dimension and a residual of
                                 0.05 degrees per symbol, so that the window sums of several
                                 rotations lie close together. Misread steps are repaired at
                                 the pilots.
@@ -102,6 +116,13 @@ heavy_noise  heavy_noise        loop disabled, noise of 6 LSB per dimension and 
                                 symbol 0 of every lane 15 degrees off the other symbols,
                                 so that ring 5 symbols there lie at the edge of the middle
                                 point's region
+\            rotated_grid       loop disabled, uniform 64-QAM without noise at a constant
+                                phase of 45 degrees, which puts the corner points on the
+                                axes at 79 LSB. Every dm symbol must be decided right.
+\            overload           loop disabled, noise bursts of 100 LSB over 4 beats at beats
+                                20, 60 and 100, which drive the input to its rails, so that
+                                magnitudes from 299 to the clamp at 511 reach the Cartesian
+                                conversion and the dm port
 slips        slips              nonzero starting quadrant, injected slips, opposite slips in
                                 consecutive intervals, competing candidates of opposite sign,
                                 a slip in lane 1 of a pilot beat, 48-beat pilot spacing, a
@@ -115,13 +136,16 @@ slips        slips              nonzero starting quadrant, injected slips, oppos
                                 in a noise burst over lanes 4 to 6, read with an ambiguity
                                 of 128 and a poor fit. Both steps have u >= 0. The rank
                                 finds the slip, where the ambiguity alone takes the
-                                genuine step (section 5.3).
+                                genuine step (section 5.4).
 dsp_reset                       dsp_rst_n alone in mid-traffic for one cycle and for many,
-                                with PILOT_SYMBOL not at its default, an eq beat in the first
-                                cycle after release and slip repair at the following pilots,
-                                a slip in the beat of the first pilot after a reset, a
-                                one-cycle reset while an accepted pilot is being decided
-                                (section 3.3), and a lane driven alone through two resets
+                                each while a beat leaves in every cycle, so that dm_valid
+                                must fall after the edge that samples it low (cycles 640,
+                                1100 and 1420), with PILOT_SYMBOL not at its default, an eq
+                                beat in the first cycle after release and slip repair at the
+                                following pilots, a slip in the beat of the first pilot after
+                                a reset, a one-cycle reset while an accepted pilot is being
+                                decided (section 3.3), and a lane driven alone through two
+                                resets
 relock                          every configuration register away from its default, with
                                 ACQ_GAIN written last and alone. A lock threshold near the
                                 tracking error loses and regains lock often.
@@ -142,7 +166,7 @@ registers                       every register, defaults, read-only writes, unma
 An accepted pilot is a first pilot when the loop has lost lock since the
 previous accepted pilot, counted by the beat whose stage A update left lock
 (Kemmerer-CPR carrier frequency and phase recovery, section 6.2). The relock
-run loses lock 17 times, but never where a pilot sees a slip, so its vectors
+run loses lock 12 times, but never where a pilot sees a slip, so its vectors
 stay the same when the model drops the rule. The slips, dsp_reset and
 registers runs never lose lock (LOCK_THRESHOLD 0xFFFF).
 
@@ -186,15 +210,15 @@ so only the pilot sees it, and the candidates are those of the residual.
 A rising residual of 0.2 degrees per symbol with the loop disabled reads no
 transition with u < 0 in most intervals. The rising_half_turn phase turns the
 phase by 180 degrees at beat 100, lane 3, and the pilot of beat 128 must
-start the change at the only candidate, (119, lane 1).
+start the change at the only candidate, (126, lane 1).
 
 A transition whose estimate does not move reads u = 0, which counts as
 u >= 0, so an interval without any u >= 0 needs every lane's estimate to fall.
 At -2 degrees per symbol about one beat in five still holds such a
 transition. Pilots every 16 beats keep the interval short, and the
-falling_half_turn phase takes the seed (1707) and the interval (the pilot of
+falling_half_turn phase takes the seed (1723) and the interval (the pilot of
 beat 128) in which none falls, with the half turn at beat 120, lane 3. The
-change must start at (119, lane 1), the only candidate. Since this rests on
+change must start at (122, lane 2), the only candidate. Since this rests on
 one draw of the noise, ``test_half_turn_after_a_falling_residual_starts_at_the_only_candidate``
 fails if a change to the channel or the model loses it.
 
@@ -226,9 +250,10 @@ two cycles. Its seed stays as it is.
 
 The shift of the metric in the slip rank (Kemmerer-CPR carrier frequency
 and phase recovery, section 6.1) was chosen with the model of commit
-6c8bd14, run on all fourteen runs of that commit with each shift in turn
-(heavy_noise and poor_fit are now phases of the heavy_noise and slips runs).
-Only heavy_noise and poor_fit decide differently between the shifts. The following table
+6c8bd14, run on all fourteen runs of that commit with each shift in turn at
+the former input grid of unit 16 (heavy_noise and poor_fit are now phases of
+the heavy_noise and slips runs). Only heavy_noise and poor_fit decide
+differently between the shifts. The following table
 gives, for each shift, the dm symbols of heavy_noise that differ from the
 sent points (of 25,344), the injected slips of the slips, dsp_reset and
 registers runs that are repaired from their start, and the result of
@@ -248,7 +273,76 @@ none (ambiguity only)  8,546              15 of 15         missed, 358 wrong
 5 Results
 =========
 
-5.1 Function at commit 2a60d2c
+5.1 Input grid of unit 8 at commit 6138154
+------------------------------------------
+
+The model and vectors of commit 6138154 follow the RTL of f1c14b1, which takes
+the polar magnitude as x >>> 3 and gates dm_valid by dsp_rst_n at its port.
+The following table lists the checks run on that commit, each with its
+folder under ``build/``. Every signoff run used ``-j 4``. The four-state run
+took the lane's synthesized netlist and the top's, synthesized against the
+lane's placed abstract (``make place-lane synth-top``).
+
+==================================  ============  ==========================================
+Check                               Run           Result
+==================================  ============  ==========================================
+``pytest -q tests/test_model.py``                 26 passed
+``gen_cases.py --check``                          12 runs match tests/cases
+Top: lock, design, bench,           bench_top     bench 17 of 17 items, lines 100% (959 of
+coverage                                          959), branches 98.9% (277 of 280)
+Lane: lock, design, bench,          bench_lane    bench 15 of 15 items, lines 100% (451 of
+coverage                                          451), branches 99.1% (114 of 115)
+``tests/run_lane_records.sh``       lane_records  4,216 records of alternate, 0 errors
+``tests/run_four_state.sh``         four          FOUR STATE PASS, dm_valid known from
+                                                  clk_dsp edge 3, 0 unknown samples
+==================================  ============  ==========================================
+
+The new phases and the reset check were each seen to fail on a wrong model
+or design. A wrong model is a copy with the grid at 16 and the magnitude
+x >> 4, judged by the model test. A wrong design is a copy of the RTL under
+``build/proofs``, run in the bench as sign-off builds it against the
+committed vectors unless noted. The following table lists the results.
+
+================  ==========================================  ===========  ==================================
+Case              Wrong model or design                       Run          Result
+================  ==========================================  ===========  ==================================
+rotated_grid      grid of unit 16, magnitude x >> 4           model test   608 of 9,344 dm symbols wrong,
+                                                                           every one of the 593 corners
+rotated_sweep     grid of unit 16, magnitude x >> 4           model test   453 of 12,544 wrong
+reset check       cpr_egress and cpr_top before f1c14b1,      dsp_reset    BENCH FAIL, 3 errors at cycles
+                  against vectors of a model with the late                 640, 1100 and 1420, from the
+                  gate                                                     check alone
+reset check and   cpr_egress and cpr_top before f1c14b1       dsp_reset    BENCH FAIL, 6 errors, and the
+expect.hex                                                                 acquire, ramp, heavy_noise and
+                                                                           slips runs fail at the first edge
+                                                                           of their later phases
+overload          lane_cartesian with start and x, y widths   heavy_noise  BENCH FAIL, 12 errors, the first
+                  of 11 and 13 bits                                        at cycle 3228
+overload          lane_polar without the clamp (bits 11:3)    heavy_noise  BENCH FAIL, 96 errors
+poor_fit          cpr_slip of 947040e (rank by ambiguity      slips        BENCH FAIL, 11 errors, the first
+                  alone)                                                   at cycle 2679
+heavy_noise       cpr_slip of 947040e                         heavy_noise  BENCH FAIL, 96 errors
+================  ==========================================  ===========  ==================================
+
+The other runs pass on each wrong design, so only the named phase tells it
+apart. With the noise halved, every case keeps its SNR, and the directed
+cases were checked again on the model. Two of them were retuned:
+
+* slips: the genuine steps of equal rank at beat 880 are now +32.0 and -33.5
+  degrees (ranks 85 and 85). The former +33.5 and -33.0 read ranks 77 and 79.
+* falling_half_turn: the seed is now 1723, the first from 1700 on that leaves
+  the pilot of beat 128 a single candidate.
+
+The other properties hold unchanged. poor_fit reads the genuine step with
+ambiguity 64 and the slip with 128, ring_edge tells the model's copy of
+mutant 34 apart in 5 cycles, lock_loss keeps its losses at beats 144 and 433
+with any stage constant moved by -1 or +2 cycles, and each wrong loss rule
+changes 5 beats and the SLIP_COUNT read. heavy_noise decides the same with any
+stage constant moved by two cycles. relock now loses lock 12 times, never where
+a pilot sees a slip. The heavy_noise phase now shows 8,503 wrong dm symbols of
+25,344, against 6,701 at the grid of unit 16, with 17 slips found against 22.
+
+5.2 Function at commit 2a60d2c
 ------------------------------
 
 The following table lists the functional checks as CI runs them, each with
@@ -278,11 +372,11 @@ ring_edge stood in the second bench. The lane caught the same 13 control
 mutants of 14: its mutant 120 was set aside then, when the proof that it
 changes no output finished in 11.1 s of its 14 s limit. On this machine,
 shared with physical-design runs at a load of about 20 on 15 cores, the proof
-was cut off in both runs, and 120 counts as a survivor (section 5.4). No run
+was cut off in both runs, and 120 counts as a survivor (section 5.5). No run
 fails at 2a60d2c, so no miss is listed.
 
-5.2 Failing proofs of the new cases
------------------------------------
+5.3 Failing proofs of the cases of 2a60d2c
+------------------------------------------
 
 Each proof ran in a build folder under ``build/proofs``, with the bench built
 as sign-off builds it. A wrong model rule regenerates the vectors of one run
@@ -316,7 +410,7 @@ ramp run. A missing candidate there carries the rank of a transition of the
 other sign, which never lies below the least rank of that sign, so the two
 designs differ only on a tie that neither phase holds.
 
-5.3 Folded cases
+5.4 Folded cases
 ----------------
 
 The cases moved into joined runs keep their proofs. The following table lists
@@ -343,7 +437,7 @@ ring_edge    mutant 34               heavy_noise  BENCH FAIL, 5 errors, the firs
 In the model, ``test_poor_fit_is_missed_on_ambiguity_alone`` repeats the
 failure with the metric shifted out of the rank.
 
-5.4 Surviving mutants
+5.5 Surviving mutants
 ---------------------
 
 The following table lists the mutants that survive at 2a60d2c. No test can
@@ -380,7 +474,7 @@ lane     the reset term of stage 8's clock   As for 122 outside reset. In reset 
                                              edge after a valid beat has reached it.
 =======  ==================================  ==========================================
 
-5.5 Four-state simulation
+5.6 Four-state simulation
 -------------------------
 
 ``tests/run_four_state.sh`` takes the netlists of both levels as
