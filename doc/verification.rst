@@ -295,6 +295,9 @@ coverage                                          451), branches 99.1% (114 of 1
 ``tests/run_lane_records.sh``       lane_records  4,216 records of alternate, 0 errors
 ``tests/run_four_state.sh``         four          FOUR STATE PASS, dm_valid known from
                                                   clk_dsp edge 3, 0 unknown samples
+Top: lock, design, bench,           mutants_top   mutants 30 of 30 over all modules and 17
+coverage, mutants                                 of 20 in control logic, with survivors
+                                                  92, 101 and 108 (section 5.5)
 ==================================  ============  ==========================================
 
 The new phases and the reset check were each seen to fail on a wrong model
@@ -334,8 +337,9 @@ cases were checked again on the model. Two of them were retuned:
   the pilot of beat 128 a single candidate.
 
 The other properties hold unchanged. poor_fit reads the genuine step with
-ambiguity 64 and the slip with 128, ring_edge tells the model's copy of
-mutant 34 apart in 5 cycles, lock_loss keeps its losses at beats 144 and 433
+ambiguity 64 and the slip with 128, ring_edge catches the top's mutant 34 in
+the heavy_noise run (first error at cycle 1972, cycle 772 of the phase),
+lock_loss keeps its losses at beats 144 and 433
 with any stage constant moved by -1 or +2 cycles, and each wrong loss rule
 changes 5 beats and the SLIP_COUNT read. heavy_noise decides the same with any
 stage constant moved by two cycles. relock now loses lock 12 times, never where
