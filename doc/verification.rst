@@ -454,11 +454,11 @@ top 92   config_start stuck at 1 in the      The bundle is reloaded and the requ
          hclk end of the configuration       toggled at every hclk edge. The clk_dsp
          crossing (cpr_regs_host)            copy still ends equal to the last values
                                              written, and only the time at which a
-                                             write arrives changes. The specification
-                                             leaves that time free (Kemmerer-CPR
-                                             carrier frequency and phase recovery,
-                                             section 8.4), and the model does not
-                                             time it.
+                                             write arrives changes. It stays within
+                                             the bounds that the specification gives
+                                             (Kemmerer-CPR carrier frequency and phase
+                                             recovery, section 8.4), and the model
+                                             does not time it.
 top 101  record_write inverted in the        Each record is read once, one cycle after
          record address increment            its write and at the address of that
          (cpr_window)                        write, so any address sequence returns
