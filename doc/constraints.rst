@@ -196,8 +196,8 @@ except rst_n, whose maximum input delay in func is 300 ps.
 
 The skew share of section 4.1 assumes that the clk_dsp registers of the top
 and the lanes share one mean arrival. The top's tree reaches this by driving
-each lane's clk_dsp pin earlier by the lane's own insertion delay (207 ps at
-SS and 139 ps at FF in the routed lane), which the lane's timing view carries
+each lane's clk_dsp pin earlier by the lane's own insertion delay (210 ps at
+SS and 140 ps at FF in the routed lane), which the lane's timing view carries
 as its clock tree path. The SRAM clock pins are the one intentional offset.
 The following table gives the schedule that the top's tree aims at and that
 the flat timing check holds the built tree to.
@@ -235,9 +235,10 @@ which counts from scan_clk's mean arrival. The top's clock tree stage
 (``flow/scripts/top_cts.tcl``) therefore delays the hclk tree at its root,
 behind the clock mux, by a chain of buffers until the hclk registers' mean
 arrival at SS is within 10 ps of the top's clk_dsp registers'. The timing
-repairs on the global routes and on the routed top then time the hclk and
-clk_dsp paths without the two hold false paths of section 6, which is how
-shift sees them. The SDC itself keeps them.
+repairs on the global routes and on the routed top read the func
+constraints, and each is joined by a hold repair that reads the shift
+constraints (``top_shift_hold.tcl``), which time the paths between the hclk
+and clk_dsp registers as shift launches them, from scan_clk's port.
 
 No other register is clocked apart. The tree builds every clock gate clone
 and every group of free registers as an equal sink, and the repairs size,

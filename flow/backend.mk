@@ -4,7 +4,7 @@
 
 STITCH_SETTINGS = SCAN_ENABLE DONT_USE CELL_PAD_DETAIL
 CTS_SETTINGS    = DONT_USE CELL_PAD_DETAIL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
-                  CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+                  CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_BUFFER
 ROUTE_SETTINGS  = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUSTMENT
 
 # ==============================================================================
@@ -20,9 +20,13 @@ export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 40
 
 # Repair margins (ps). Global-route parasitics took 10 to 15 ps of setup from
-# the placement estimate; the hold margin is for the top's flat timing.
+# the placement estimate. Hold is repaired on the placement estimate alone,
+# and at 10 ps the routed lane read -2.3 ps at FF on a scan path
+# (u_polar angle into u_derotate derotated SI, runs/input_scale.rst).
 export SETUP_MARGIN         = 15
-export HOLD_MARGIN          = 10
+export HOLD_MARGIN          = 20
+# Buffer between the scan_en port and its tree
+export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_R
 
 # Share of each layer's tracks that global routing keeps back
 export ROUTE_ADJUSTMENT     = 0.25

@@ -7,6 +7,7 @@ TOP_ORFS = $(TOP)/results/asap7/cpr_top/base
 TOP_RTL  = $(filter-out rtl/cpr_lane.sv,$(sort $(wildcard rtl/cpr_*.sv)))
 
 export TOP_SDC      ?= $(abspath constraints/cpr_top.func.sdc)
+export TOP_SHIFT_SDC ?= $(abspath constraints/cpr_top.shift.sdc)
 export TOP_LANE_LEF ?= $(abspath build/cpr_lane/cpr_lane.lef)
 export TOP_LANE_LIB ?= $(abspath build/cpr_lane/cpr_lane_slow.lib)
 export TOP_SRAM_LEF  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

@@ -21,8 +21,8 @@ stitch-top cts-top route-top repair-top final-top: private TOP_THREADS = 8
 # ==============================================================================
 
 # Mean insertion of the routed lane's own tree (ps), late at SS and early at FF
-export TOP_LANE_INSERTION_SLOW = 207
-export TOP_LANE_INSERTION_FAST = 139
+export TOP_LANE_INSERTION_SLOW = 210
+export TOP_LANE_INSERTION_FAST = 140
 
 # SRAM clock pins run this far (ps) ahead of the top's flops
 export TOP_SRAM_LEAD           = 55
@@ -98,19 +98,6 @@ define top_corner_reports
 	  awk '{ printf "%-22s %10s %10s\n", $$1, $$2, $$4 }'
 endef
 
-# top_eco_stage NAME, SCRIPT, INPUT STAGE, SETTINGS, SPEF, LOG PATTERN, MORE INPUTS:
-# an ECO stage from INPUT STAGE's database. With SPEF empty it runs ahead of
-# detailed routing on the global routes; with the input's extraction it
-# routes the nets that it changed.
-define top_eco_stage
-	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(4))" STAGE_INPUT=$(TOP)/$(3).odb \
-	  STAGE_SPEF=$(5) STAGE_OUTPUT=$(TOP)/$(1).odb \
-	  $(STAGE) $(1) $(TOP)/$(1).odb $(TOP)/logs/$(1).log \
-	  "$(TOP)/stamps/$(if $(5),$(basename $(notdir $(5))),$(3)) $(SCRIPTS)/$(2) $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS) $(7)" -- \
-	  $(TOP_OPENROAD) $(SCRIPTS)/$(2)
-	@grep -E "$(6)|FLW-172" $(TOP)/logs/$(1).log
-endef
-
 # top_extract_stage NAME, INPUT STAGE: parasitics of a routed database
 define top_extract_stage
 	@$(TOP_ENV) STAGE_INPUT=$(TOP)/$(2).odb STAGE_OUTPUT=$(TOP)/$(1).spef \
@@ -150,10 +137,12 @@ route-top: cts-top
 	@cat $(TOP)/reports/5_1_global_route.route
 
 # The one timing repair on the global routes (top_repair.tcl): slew, setup
-# with feeds for late clock gate enables, and hold in func and shift
+# with feeds for late clock gate enables, and hold, then hold in shift
+# (top_shift_hold.tcl)
 TOP_REPAIR_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
                       DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_SETUP_PASSES TOP_REPAIR_SLEW_MARGIN \
-                      TOP_REPAIR_SETUP_MARGIN TOP_REPAIR_HOLD_MARGIN TOP_LANE_HOLD_DERATE TOP_THREADS
+                      TOP_REPAIR_SETUP_MARGIN TOP_REPAIR_HOLD_MARGIN TOP_LANE_HOLD_DERATE TOP_REPAIR_INPUT_GUARD \
+                      TOP_THREADS
 
 # Slew and capacitance margin (%): at 10% six ingress nets ended up to
 # 13 ps over the limit once routed.
@@ -163,6 +152,9 @@ export TOP_REPAIR_SLEW_MARGIN  = 20
 # extraction repairs the rest.
 export TOP_REPAIR_SETUP_MARGIN = 10
 export TOP_REPAIR_HOLD_MARGIN  = 10
+# Guard (ps) on the late input delay of the eq ports and dsp_rst_n in the
+# repairs (top_procs.tcl, read_repair_constraints)
+export TOP_REPAIR_INPUT_GUARD  = 20
 # Early derate of the lanes' arcs in the repairs, against 0.95 in the
 # constraints: about 8 ps of extra hold margin on a lane's clock-to-output
 # arc at FF (top_procs.tcl, read_repair_constraints)
@@ -170,7 +162,13 @@ export TOP_LANE_HOLD_DERATE    = 0.90
 
 .PHONY: repair-top
 repair-top: route-top
-	$(call top_eco_stage,5_2_repair,top_repair.tcl,5_1_global_route,$(TOP_REPAIR_SETTINGS),,FLW-019[1-3])
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_REPAIR_SETTINGS))" STAGE_INPUT=$(TOP)/5_1_global_route.odb \
+	  STAGE_OUTPUT=$(TOP)/5_2_repair.odb SHIFT_HOLD_INPUT=$(TOP)/5_2_repair.odb \
+	  SHIFT_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) \
+	  $(STAGE) 5_2_repair $(TOP)/5_2_repair.odb $(TOP)/logs/5_2_repair.log \
+	  "$(TOP)/stamps/5_1_global_route $(SCRIPTS)/top_repair.tcl $(SCRIPTS)/top_shift_hold.tcl $(TOP_SHIFT_SDC) $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
+	  sh -c "$(TOP_OPENROAD) $(SCRIPTS)/top_repair.tcl && $(TOP_OPENROAD) $(SCRIPTS)/top_shift_hold.tcl"
+	@grep -E "FLW-019[1-3]|FLW-043[0-3]" $(TOP)/logs/5_2_repair.log
 	$(call top_corner_reports,5_2_repair,$(TOP)/5_2_repair.spef)
 
 # Detailed routing, once
@@ -184,11 +182,11 @@ detail-route-top: repair-top
 	$(call top_backend_stage,5_3_detail_route,top_detail_route.tcl,$(TOP)/5_2_repair.odb,$(TOP_DETAIL_SETTINGS),5_2_repair,$(LANE_FINAL_LIBS))
 	@grep -E "Number of violations" $(TOP)/logs/5_3_detail_route.log | tail -n 1
 
-# The ECO on the routed top's extraction (top_eco.tcl): slew, setup and hold
-# in func and shift, and the changed nets routed
+# The ECO on the routed top's extraction: hold in shift (top_shift_hold.tcl),
+# then slew, setup and hold in func and the changed nets routed (top_eco.tcl)
 TOP_ECO_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
                    DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN \
-                   TOP_ECO_SLEW_MARGIN TOP_SETUP_PASSES TOP_LANE_HOLD_DERATE TOP_THREADS
+                   TOP_ECO_SLEW_MARGIN TOP_SETUP_PASSES TOP_LANE_HOLD_DERATE TOP_REPAIR_INPUT_GUARD TOP_THREADS
 
 # Hold margin (ps): the final reports read an earlier ECO's result as
 # sign-off did (-10.0 ps at FF on the same endpoint), so the margin covers
@@ -204,7 +202,14 @@ eco-top: private TOP_THREADS = 14
 .PHONY: eco-top
 eco-top: detail-route-top
 	$(call top_extract_stage,5_4_extract,5_3_detail_route)
-	$(call top_eco_stage,5_5_eco,top_eco.tcl,5_3_detail_route,$(TOP_ECO_SETTINGS),$(TOP)/5_4_extract.spef,FLW-02(7[6-9]|8[015789]))
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_ECO_SETTINGS))" STAGE_INPUT=$(TOP)/5_3_detail_route.odb \
+	  STAGE_SPEF=$(TOP)/5_4_extract.spef STAGE_OUTPUT=$(TOP)/5_5_eco.odb \
+	  SHIFT_HOLD_INPUT=$(TOP)/5_3_detail_route.odb SHIFT_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  SHIFT_HOLD_SNAPSHOT=$(TOP)/5_5_eco.snapshot.tcl \
+	  $(STAGE) 5_5_eco $(TOP)/5_5_eco.odb $(TOP)/logs/5_5_eco.log \
+	  "$(TOP)/stamps/5_4_extract $(SCRIPTS)/top_eco.tcl $(SCRIPTS)/top_shift_hold.tcl $(TOP_SHIFT_SDC) $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
+	  sh -c "$(TOP_OPENROAD) $(SCRIPTS)/top_shift_hold.tcl && $(TOP_OPENROAD) $(SCRIPTS)/top_eco.tcl"
+	@grep -E "FLW-02(7[6-9]|8[015789])|FLW-043[0-3]|FLW-172" $(TOP)/logs/5_5_eco.log
 	@$(TOP_ENV) STAGE_KEY="$(call stage_key,FILL_CELLS)" STAGE_INPUT=$(TOP)/5_5_eco.odb STAGE_OUTPUT=$(TOP)/5_6_fill.odb \
 	  $(STAGE) 5_6_fill $(TOP)/5_6_fill.odb $(TOP)/logs/5_6_fill.log \
 	  "$(TOP)/stamps/5_5_eco $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl

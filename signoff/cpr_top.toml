@@ -79,7 +79,7 @@ reason = "the snapshot is held until its acknowledge returns, and loaded on the 
 # 10, which are 0 at B = 16, read as asynchronous inputs of the window.
 [[crossing]]
 scheme = "static"
-from   = ["u_lane_*.rec_data"]
+from   = ["u_lane_*.rec_data[15]", "u_lane_*.rec_data[10]"]
 to     = ["u_window.record_data"]
 reason = "record bits 15 and 10 of every lane are constant 0 at B = 16"
 

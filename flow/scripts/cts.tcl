@@ -76,6 +76,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The hold repair can leave SE pins on the scan_en port's own net, and a
+# branch of the enable tree over the slew limit: the routed lane once read
+# the port meeting flops directly and 340 ps of slew at FF on 60 pins
+# (runs/input_scale.rst). The port gets one buffer for all its loads, and
+# the tree is repaired again while scan_en is free.
+insert_buffer -net $::env(SCAN_ENABLE) -buffer_cell $::env(SCAN_ENABLE_BUFFER) \
+  -buffer_name scan_enable_port
+estimate_parasitics -placement
+repair_design
+
 detailed_placement
 optimize_mirroring
 if { [catch { check_placement -verbose } message] } {

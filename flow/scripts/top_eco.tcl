@@ -4,8 +4,10 @@
 
 source [file dirname [info script]]/top_procs.tcl
 
+# The stage's shift-mode hold pass (top_shift_hold.tcl) runs first, on the
+# routed top, and leaves the stage's database and the routed one's snapshot.
 read_corner_libraries { slow fast }
-read_db $::env(STAGE_INPUT)
+read_db $::env(STAGE_OUTPUT)
 set_top_wire_rc
 set ::clock_tree_built 1
 read_eco_parasitics
@@ -41,7 +43,7 @@ proc report_worst_hold { label count } {
   }
 }
 
-eco_snapshot
+source $::env(SHIFT_HOLD_SNAPSHOT)
 report_state "routed"
 report_worst_hold "routed" 12
 global_route -start_incremental
@@ -61,7 +63,9 @@ utl::info FLW 277 "$slew_misses slew and $cap_misses capacitance misses before r
 # own estimate of a wire reads less than the extraction, and once left an
 # INVx1 into a lane's beat_data pin at 321.0 ps against 320 ps
 # (runs/top_chain_final.rst). A net that repair_design split has no
-# parasitics until it is routed and extracted.
+# parasitics until it is routed and extracted. An input pin over the limit
+# names its net's driver: sizing the load's own cell once raised a macro
+# tap's input from the clock tree to 442.7 ps (runs/top_stages.rst).
 proc slew_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -84,11 +88,25 @@ for { set round 0 } { $round < 3 } { incr round } {
   if { [llength $pins] == 0 } {
     break
   }
+  set sized [dict create]
   foreach pin $pins {
     set inst [$block findInst [file dirname $pin]]
     if { $inst eq "NULL" } {
       utl::error FLW 287 "$pin over the slew limit: no instance [file dirname $pin]"
     }
+    set iterm [$inst findITerm [file tail $pin]]
+    if { $iterm ne "NULL" && [$iterm isInputSignal] } {
+      set driver [[$iterm getNet] getFirstOutput]
+      if { $driver eq "NULL" } {
+        utl::warn FLW 288 "$pin over the slew limit: its net has no driving cell, left"
+        continue
+      }
+      set inst [$driver getInst]
+    }
+    if { [dict exists $sized [$inst getName]] } {
+      continue
+    }
+    dict set sized [$inst getName] 1
     set master [[$inst getMaster] getName]
     if { ![regexp {^(.*x)(\d+)(_ASAP7_75t_\w+)$} $master -> stem size tail] } {
       utl::warn FLW 288 "$pin over the slew limit: $master has no drive strength in its name, left"

@@ -672,13 +672,20 @@ proc eco_unroute_bar_nets { min_layer } {
 # ------------------------------------------------------------------------------
 # Constraints of the timing repairs
 # ------------------------------------------------------------------------------
-# In func, hclk and clk_dsp are asynchronous and their hold checks are
-# false paths. In shift both muxes pass scan_clk, so the same paths are
-# paths of one clock through both trees. The copy read here drops the two
-# hold false paths, and scan_en is freed with the minimum input delay that
-# shift gives it, so that repair_timing -hold sees the shift-mode checks
-# while its setup guard reads func setup. The copy lives in the stage's
-# work folder.
+# The repairs read the func constraints with scan_en freed at the minimum
+# input delay that shift gives it, so that repair_timing -hold also holds
+# the SE pins and the clock gates' test enables. The hold false paths
+# between hclk and clk_dsp stay. In shift both muxes pass scan_clk, and
+# top_shift_hold.tcl repairs those paths with the shift constraints, since
+# func launches hclk from its own port: read through func, the status paths
+# into hclk registers showed hold misses of about 100 ps that shift does not
+# have. The copy lives in the stage's work folder.
+#
+# The eq ports and dsp_rst_n arrive TOP_REPAIR_INPUT_GUARD later than the
+# constraints give. Their enables reach about 92 clock gate clones of the
+# ingress, and the dm_valid register at the east edge, and the detailed
+# route of an ECO's changes took back up to 15 ps of what it had met
+# (runs/top_stages.rst).
 #
 # The lanes' clock-to-output arcs get an early derate of
 # TOP_LANE_HOLD_DERATE in place of the constraints' 0.95, so that hold on
@@ -692,16 +699,18 @@ proc read_repair_constraints { name } {
   set lines  [split [read $source] "\n"]
   close $source
   set kept    {}
-  set dropped 0
+  set guarded 0
   foreach line $lines {
-    if { [regexp {^set_false_path -hold -from \[get_clocks (hclk|clk_dsp)\] -to \[get_clocks (hclk|clk_dsp)\]} $line] } {
-      incr dropped
+    if { [regexp {^(set_input_delay .* -max )([0-9.]+)( \[get_ports \{eq_data\* .*dsp_rst_n\}\])$} $line \
+                  -> head delay tail] } {
+      lappend kept "$head[expr { $delay + $::env(TOP_REPAIR_INPUT_GUARD) }]$tail"
+      incr guarded
     } else {
       lappend kept $line
     }
   }
-  if { $dropped != 2 } {
-    utl::error FLW 286 "$dropped hold false paths between hclk and clk_dsp in $::env(TOP_SDC), not 2"
+  if { $guarded != 1 } {
+    utl::error FLW 434 "$guarded late input delays of the eq ports and dsp_rst_n in $::env(TOP_SDC), not 1"
   }
   set copy_name $::env(WORK_DIR)/$name.sdc
   set copy [open $copy_name w]
