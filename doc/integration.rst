@@ -33,10 +33,10 @@ frequency and phase recovery, section 9).
 ========  =====================  ===============  ========================
 Level     Die (um)               Routing layers   Pins
 ========  =====================  ===============  ========================
-cpr_top   632.88 by 316.44       M1 to M7         M4 west and east,
+cpr_top   645.84 by 322.92       M1 to M7         M4 west and east,
                                                   M5 north and south,
                                                   supplies on M7
-cpr_lane  69.552 by 139.320      M1 to M5         M4 west and east,
+cpr_lane  71.280 by 142.560      M1 to M5         M4 west and east,
                                                   M5 north and south,
                                                   supplies on M5
 ========  =====================  ===============  ========================

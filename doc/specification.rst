@@ -630,7 +630,7 @@ chains are stitched after placement.
 ------------------
 
 The lane is a 1:2 rectangle sized for 58% starting utilization of its scan
-netlist. At B = 16 it measures 69.552 by 139.320 um, with the core 2.16 um
+netlist. At B = 16 it measures 71.280 by 142.560 um, with the core 2.16 um
 inside the die, and routes on M1 to M5. The supply grid has M1 and M2 rails
 joined to M5 straps (0.12 um wide at a 5.4 um pitch), which are also the
 lane's VDD and VSS pins.
@@ -652,7 +652,7 @@ North    in_*, out_*, rec_*
 -------------
 
 The top's height is set by two lane rows, the spine band between them and
-12.96 um margins, and its width is twice its height: 632.88 by 316.44 um,
+12.96 um margins, and its width is twice its height: 645.84 by 322.92 um,
 routing M1 to M7. The north row holds lanes 0 to 3 from west to east in
 orientation N, and the south row lanes 7 to 4 rotated by 180 degrees, so
 both rows turn their south edges to the spine band. The channels between
