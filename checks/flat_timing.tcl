@@ -124,6 +124,14 @@ quietly "reading $::env(FLAT_SDC)" {
   source $::env(FLAT_SDC)
 }
 cd $here
+
+# Registers of each clock
+# The lists are taken as soon as the constraints are read, and only to
+# cross-check the clock groups below, which come from the clock muxes.
+set clocked [dict create]
+foreach clock [all_clocks] {
+  dict set clocked [get_name $clock] [all_registers -clock $clock -edge_triggered -clock_pins]
+}
 if { [llength [get_lib_cells -quiet */fakeregfile_128x64]] != 1 } {
   fail "the SRAM's Liberty cell is missing, so its 10% derate can't apply"
 }
@@ -292,7 +300,7 @@ foreach { check delay } { setup max hold min } {
 }
 
 # ==============================================================================
-# Clock arrivals (functional mode)
+# Clock arrivals
 # ==============================================================================
 
 proc arrival { pin } {
@@ -303,61 +311,189 @@ proc arrival { pin } {
   return $value
 }
 
-proc stats { values } {
+# Pins at the far end of a pin's timing edges of the given roles
+proc next_pins { pin roles } {
+  set found [dict create]
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while { [$edges has_next] } {
+      set edge [$edges next]
+      if { [$edge role] in $roles } {
+        dict set found [$edge to_pin] 1
+      }
+    }
+    $edges finish
+  }
+  return [dict keys $found]
+}
+
+# Output of the clock mux behind a port, past the port's buffers
+proc mux_output { port } {
+  set loads [next_pins [sta::find_pin $port] wire]
+  set muxes {}
+  for { set k 0 } { $k < [llength $loads] } { incr k } {
+    set load [lindex $loads $k]
+    set outputs [next_pins $load combinational]
+    if { [string match BUF* [[[$load instance] cell] name]] } {
+      foreach output $outputs {
+        lappend loads {*}[next_pins $output wire]
+      }
+    } else {
+      lappend muxes {*}$outputs
+    }
+  }
+  set muxes [lsort -unique $muxes]
+  if { [llength $muxes] != 1 } {
+    fail "the $port port reaches [llength $muxes] cells past its buffers, not one clock mux"
+  }
+  return [lindex $muxes 0]
+}
+
+# Sinks in a clock root's fan-out, each branch up to its first sink
+proc sinks_below { root sinks } {
+  set found {}
+  set todo  [list $root]
+  set seen  [dict create $root 1]
+  for { set k 0 } { $k < [llength $todo] } { incr k } {
+    foreach load [next_pins [lindex $todo $k] wire] {
+      if { [dict exists $sinks $load] } {
+        lappend found $load
+        continue
+      }
+      foreach output [next_pins $load combinational] {
+        if { ![dict exists $seen $output] } {
+          dict set seen $output 1
+          lappend todo $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc names { pins } {
+  return [lsort [lmap pin $pins { get_full_name $pin }]]
+}
+
+# Sinks: flop clock pins and the SRAMs' rclk and wclk. The SRAMs' flat names
+# hold slashes, so they are found by their cell.
+set sinks [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set sinks $pin flop
+}
+set instances [sta::leaf_instance_iterator]
+while { [$instances has_next] } {
+  set inst [$instances next]
+  if { [[$inst cell] name] eq "fakeregfile_128x64" } {
+    foreach port { rclk wclk } {
+      dict set sinks [$inst find_pin $port] sram
+    }
+  }
+}
+$instances finish
+
+# Clock groups by the mux that each sink is behind, which holds in both
+# modes. Each group is measured from the port of the clock that reaches it.
+if { $mode eq "func" } {
+  set source_clock { clk_dsp clk_dsp hclk hclk }
+} else {
+  set source_clock { clk_dsp scan_clk hclk scan_clk }
+}
+set groups [dict create top {} lanes {} srams {} hclk {}]
+set reached [dict create]
+foreach { mux clock } $source_clock {
+  foreach pin [sinks_below [mux_output $mux] $sinks] {
+    set pin_name [get_full_name $pin]
+    if { $mux eq "hclk" } {
+      if { [dict get $sinks $pin] eq "sram" || [regexp {^u_lane_\d+/} $pin_name] } {
+        fail "the hclk tree reaches $pin_name"
+      }
+      set group hclk
+    } elseif { [dict get $sinks $pin] eq "sram" } {
+      set group srams
+    } elseif { [regexp {^u_lane_\d+/} $pin_name] } {
+      set group lanes
+    } else {
+      set group top
+    }
+    dict lappend groups $group $pin
+    dict lappend reached $clock $pin
+  }
+}
+
+set stray [dict size $sinks]
+dict for { clock pins } $reached {
+  incr stray -[llength $pins]
+}
+if { $stray != 0 } {
+  fail "$stray sinks are behind neither clock mux"
+}
+
+# The clocks' register lists must name the same flops as the muxes' trees.
+proc flop_names { pins } {
+  global sinks
+  set flops {}
+  foreach pin $pins {
+    if { [dict exists $sinks $pin] && [dict get $sinks $pin] eq "flop" } {
+      lappend flops $pin
+    }
+  }
+  return [names $flops]
+}
+
+foreach clock [lsort [dict keys $clocked]] {
+  set listed [flop_names [dict get $clocked $clock]]
+  set traced {}
+  if { [dict exists $reached $clock] } {
+    set traced [flop_names [dict get $reached $clock]]
+  }
+  if { $listed ne $traced } {
+    fail "all_registers -clock $clock gives [llength $listed] flops, the tree behind its clock mux\
+      [llength $traced]"
+  }
+}
+
+# Insertion counts from the first input on each clock port's net, as in the
+# flow's reports, so the constraints' driving cell is left out.
+proc port_arrival { port } {
+  set first 1e30
+  foreach pin [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"] {
+    set first [expr { min($first, [arrival $pin]) }]
+  }
+  if { $first == 1e30 } {
+    fail "nothing loads the $port port"
+  }
+  return $first
+}
+
+foreach clock [lsort -unique [dict values $source_clock]] {
+  set origin($clock) [port_arrival $clock]
+  puts $summary [format "clock_port_%s %.1f" $clock [expr { $origin($clock) - [arrival [sta::find_pin $clock]] }]]
+}
+
+set listing [open $reports/$name.clock.rpt w]
+puts $listing [format "%-6s %-9s %8s  %s" Group Clock "Arrival" Sink]
+foreach { group mux } { top clk_dsp lanes clk_dsp srams clk_dsp hclk hclk } {
+  set clock [dict get $source_clock $mux]
+  set pins  [dict get $groups $group]
+  if { [llength $pins] == 0 } {
+    fail "no sink in the $group group"
+  }
+  set values {}
+  foreach pin $pins {
+    lappend values [list [expr { [arrival $pin] - $origin($clock) }] [get_full_name $pin]]
+  }
+  set values [lsort -real -index 0 $values]
   set sum 0.0
   foreach value $values {
-    set sum [expr { $sum + $value }]
+    set sum [expr { $sum + [lindex $value 0] }]
+    puts $listing [format "%-6s %-9s %8.1f  %s" $group $clock {*}$value]
   }
-  return [list [llength $values] [tcl::mathfunc::min {*}$values] [expr { $sum / [llength $values] }] \
-            [tcl::mathfunc::max {*}$values]]
+  puts $summary [format "clock_%s %s %d %.1f %.1f %.1f %s %s" $group $clock [llength $values] \
+    [lindex $values 0 0] [expr { $sum / [llength $values] }] [lindex $values end 0] \
+    [lindex $values 0 1] [lindex $values end 1]]
 }
-
-if { $mode eq "func" } {
-  # Insertion counts from the first input on the clk_dsp port's net, as in
-  # the flow's reports, so the constraints' driving cell is left out.
-  set port_arrival 1e30
-  foreach pin [get_pins -quiet -of_objects [get_nets clk_dsp] -filter "direction == input"] {
-    set port_arrival [expr { min($port_arrival, [arrival $pin]) }]
-  }
-  if { $port_arrival == 1e30 } {
-    fail "nothing loads the clk_dsp port"
-  }
-  set driver_delay [expr { $port_arrival - [arrival [sta::find_pin clk_dsp]] }]
-
-  set groups [dict create top {} lanes {} srams {}]
-  foreach pin [all_registers -clock clk_dsp -edge_triggered -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if { ![string match SDFH* $cell] && ![string match DFF* $cell] } {
-      continue
-    }
-    set pin_name [get_full_name $pin]
-    if { [regexp {^u_lane_\d+/} $pin_name] } {
-      dict lappend groups lanes [expr { [arrival $pin] - $port_arrival }]
-    } else {
-      dict lappend groups top [expr { [arrival $pin] - $port_arrival }]
-    }
-  }
-  # The SRAMs' flat names hold slashes, so they are found by their cell.
-  set instances [sta::leaf_instance_iterator]
-  while { [$instances has_next] } {
-    set inst [$instances next]
-    if { [[$inst cell] name] ne "fakeregfile_128x64" } {
-      continue
-    }
-    foreach port { rclk wclk } {
-      set pin [$inst find_pin $port]
-      dict lappend groups srams [expr { [arrival $pin] - $port_arrival }]
-    }
-  }
-  $instances finish
-  foreach group { top lanes srams } {
-    if { [llength [dict get $groups $group]] == 0 } {
-      fail "no clk_dsp sink among the $group"
-    }
-    puts $summary "clock_$group [format "%d %.1f %.1f %.1f" {*}[stats [dict get $groups $group]]]"
-  }
-  puts $summary [format "clock_driver_ps %.1f" $driver_delay]
-}
+close $listing
 close $summary
 
 # ==============================================================================

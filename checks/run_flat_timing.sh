@@ -35,13 +35,35 @@ insertion_limit=${INSERTION_LIMIT_PS:-600}
 skew_limit=${SKEW_LIMIT_PS:-100}
 offset_limit=${OFFSET_LIMIT_PS:-80}
 
-# Scheduled arrival of each group against the others (Kemmerer-CPR timing
-# constraints, section 5): the SRAM clock pins 55 ps early.
+# Clock arrival schedule (Kemmerer-CPR timing constraints, section 5)
+# Offset and tolerance of each group against the top's clk_dsp registers'
+# mean arrival. In func the hclk registers are held to their own mean.
 top_offset=${TOP_FLOP_OFFSET_PS:-0}
+top_tolerance=${TOP_FLOP_TOLERANCE_PS:-50}
 lane_offset=${LANE_FLOP_OFFSET_PS:-0}
+lane_tolerance=${LANE_FLOP_TOLERANCE_PS:-50}
 sram_offset=${SRAM_PIN_OFFSET_PS:--55}
+sram_tolerance=${SRAM_PIN_TOLERANCE_PS:-20}
+hclk_offset=${HCLK_FLOP_OFFSET_PS:-0}
+hclk_tolerance=${HCLK_FLOP_TOLERANCE_PS:-50}
+schedule="top $top_offset $top_tolerance lanes $lane_offset $lane_tolerance srams $sram_offset $sram_tolerance
+          hclk $hclk_offset $hclk_tolerance"
 
 command -v sta > /dev/null || fail "sta not found"
+
+schedule_entries=($schedule)
+for ((k = 0; k < ${#schedule_entries[@]}; k += 3)); do
+  group=${schedule_entries[k]}
+  offset=${schedule_entries[k + 1]}
+  tolerance=${schedule_entries[k + 2]}
+  [[ $offset =~ ^-?[0-9]+(\.[0-9]+)?$ && $tolerance =~ ^[0-9]+(\.[0-9]+)?$ ]] \
+    || fail "the $group group's offset '$offset' or tolerance '$tolerance' is not a number of ps"
+  if awk -v offset="$offset" -v limit="$offset_limit" 'BEGIN { exit !(offset > limit || -offset > limit) }'; then
+    echo "missed: scheduled offset of the $group group $offset ps, over $offset_limit ps"
+    echo "FAIL"
+    exit 1
+  fi
+done
 
 # A database in place of a netlist is written out first, without its
 # physical-only cells. This serves runs on flow stages before sign-off.
@@ -179,26 +201,32 @@ for note in "${development[@]}"; do
   echo "note: $note"
 done
 
-python3 - "$build" "$modes" "$corners" "$insertion_limit" "$skew_limit" "$offset_limit" \
-    "$top_offset" "$lane_offset" "$sram_offset" "${#development[@]}" <<'PYTHON'
+python3 - "$build" "$modes" "$corners" "$insertion_limit" "$skew_limit" "${#development[@]}" $schedule <<'PYTHON'
 import os, sys
 
 build, modes, corners = sys.argv[1], sys.argv[2].split(), sys.argv[3].split()
-insertion_limit, skew_limit, offset_limit = (float(v) for v in sys.argv[4:7])
-offsets = dict(zip(("top", "lanes", "srams"), (float(v) for v in sys.argv[7:10])))
-development = int(sys.argv[10])
+insertion_limit, skew_limit = float(sys.argv[4]), float(sys.argv[5])
+development = int(sys.argv[6])
+entries = sys.argv[7:]
+schedule = {entries[k]: (float(entries[k + 1]), float(entries[k + 2])) for k in range(0, len(entries), 3)}
 failures = []
+
+
+def abort(message):
+    print("flat timing: %s" % message)
+    print("FAIL")
+    sys.exit(1)
 
 
 def read(name):
     path = os.path.join(build, name + ".summary")
     if not os.path.isfile(path):
-        sys.exit("no summary %s" % path)
+        abort("no summary %s" % path)
     values = {}
     for line in open(path):
         words = line.split()
         if len(words) < 2:
-            sys.exit("unreadable line in %s: %r" % (path, line))
+            abort("unreadable line in %s: %r" % (path, line))
         values[words[0]] = words[1:]
     return values
 
@@ -207,7 +235,7 @@ def number(values, key, index=0):
     try:
         return float(values[key][index])
     except (KeyError, IndexError, ValueError):
-        sys.exit("no figure %s in the summary" % key)
+        abort("no figure %s in the summary" % key)
 
 
 print()
@@ -239,45 +267,80 @@ for mode in modes:
             for kind, label in kinds.items():
                 entry = values.get("crossing_%s_%s" % (check, kind))
                 if entry is None:
-                    sys.exit("no crossing figure %s %s in %s %s" % (check, kind, mode, corner))
+                    abort("no crossing figure %s %s in %s %s" % (check, kind, mode, corner))
                 if entry == ["none"]:
                     print("%-12s %-6s %-11s %8s  no such path" % ("%s %s" % (mode, corner), check, label, "-"))
                     continue
                 slack, _, _, start, end = entry
                 print("%-12s %-6s %-11s %8.1f  %s -> %s" % ("%s %s" % (mode, corner), check, label, float(slack), start, end))
 
+# Clock groups: arrivals from the port of the clock that reaches them, and
+# their place in the schedule. A group on the top flops' clock is measured
+# against the top flops' mean, any other against its own mean.
+labels = {"top": "top flops", "lanes": "lane flops", "srams": "SRAM pins", "hclk": "hclk flops"}
 print()
-print("clk_dsp arrival from the port, func mode (ps)")
-print("%-12s %-12s %7s %8s %8s %8s %8s" % ("Corner", "Sinks", "Count", "Min", "Mean", "Max", "Offset"))
-for key, value in offsets.items():
-    if abs(value) > offset_limit:
-        failures.append("scheduled offset of the %s %.0f ps over %.0f ps" % (key, value, offset_limit))
-labels = {"top": "top flops", "lanes": "lane flops", "srams": "SRAM pins"}
+print("Clock arrivals from each group's clock port, and their offset from the reference mean (ps)")
+print("%-12s %-10s %-8s %6s %7s %7s %7s %7s %6s %9s %7s %7s"
+      % ("Mode corner", "Group", "Clock", "Count", "Min", "Mean", "Max", "Offset", "Tol.", "Reference",
+         "From", "To"))
+counts = {}
 clock_rows = []
-for corner in corners:
-    if "func" not in modes:
-        sys.exit("clock figures come from the func mode, which was not run")
-    values = summaries["func", corner]
-    low, high, latest = float("inf"), float("-inf"), float("-inf")
-    for group in ("top", "lanes", "srams"):
-        count, least, mean, most = (number(values, "clock_" + group, i) for i in range(4))
-        print("%-12s %-12s %7d %8.1f %8.1f %8.1f %8.1f" % (corner, labels[group], count, least, mean, most, offsets[group]))
-        if group == "srams" and count != 20:
-            failures.append("%d SRAM clock pins, not 20" % count)
-        low, high = min(low, least - offsets[group]), max(high, most - offsets[group])
-        latest = max(latest, most)
-    clock_rows.append((corner, latest, high - low, number(values, "clock_driver_ps")))
+for mode in modes:
+    for corner in corners:
+        values = summaries[mode, corner]
+        session = "%s %s" % (mode, corner)
+        groups = {}
+        for group in labels:
+            entry = values.get("clock_" + group)
+            if entry is None or len(entry) != 7:
+                abort("no clock figures of the %s group in %s" % (group, session))
+            clock = entry[0]
+            count, least, mean, most = int(entry[1]), float(entry[2]), float(entry[3]), float(entry[4])
+            groups[group] = clock, count, least, mean, most, entry[6]
+            counts.setdefault(group, set()).add(count)
+        top_clock, top_mean = groups["top"][0], groups["top"][3]
+        for group, (clock, count, least, mean, most, latest) in groups.items():
+            offset, tolerance = schedule[group]
+            reference = top_mean if clock == top_clock else mean
+            low, high = least - reference - offset, most - reference - offset
+            print("%-12s %-10s %-8s %6d %7.1f %7.1f %7.1f %7.0f %6.0f %9s %+7.1f %+7.1f"
+                  % (session, labels[group], clock, count, least, mean, most, offset, tolerance,
+                     "top" if clock == top_clock else "own", low, high))
+            if low < -tolerance or high > tolerance:
+                failures.append("%s at %s %+.1f to %+.1f ps from the %s mean and offset, outside +/- %.0f ps"
+                                % (labels[group], session, low, high,
+                                   "top flops'" if clock == top_clock else "group's own", tolerance))
+            if most > insertion_limit:
+                failures.append("insertion of the %s %.1f ps at %s (%s), over %.0f ps"
+                                % (labels[group], most, session, latest, insertion_limit))
+        for clock in sorted({entry[0] for entry in groups.values()}):
+            members = [(group, entry) for group, entry in groups.items() if entry[0] == clock]
+            latest = max(entry[4] for _, entry in members)
+            skew = (max(entry[4] - schedule[group][0] for group, entry in members)
+                    - min(entry[2] - schedule[group][0] for group, entry in members))
+            clock_rows.append((session, clock, ", ".join(labels[group] for group, _ in members), latest, skew,
+                               number(values, "clock_port_" + clock)))
+            if skew > skew_limit:
+                failures.append("scheduled skew of %s %.1f ps at %s, over %.0f ps" % (clock, skew, session, skew_limit))
+print("(From and To: earliest and latest arrival less the reference mean and the offset)")
+for group, found in counts.items():
+    if len(found) != 1:
+        failures.append("the %s count differs between sessions: %s" % (labels[group], sorted(found)))
+if counts["srams"] != {20}:
+    failures.append("%s SRAM clock pins, not 20" % sorted(counts["srams"]))
 
 print()
-print("%-12s %16s %8s %16s %8s %14s" % ("Corner", "Insertion, max", "Limit", "Skew, scheduled", "Limit", "Port driver"))
-for corner, latest, skew, driver in clock_rows:
-    print("%-12s %16.1f %8.0f %16.1f %8.0f %14.1f" % (corner, latest, insertion_limit, skew, skew_limit, driver))
-    if latest > insertion_limit:
-        failures.append("insertion %.1f ps at %s" % (latest, corner))
-    if skew > skew_limit:
-        failures.append("skew %.1f ps at %s" % (skew, corner))
+print("%-12s %-8s %16s %6s %16s %6s %11s  %s" % ("Mode corner", "Clock", "Insertion, max", "Limit",
+                                                  "Skew, scheduled", "Limit", "Port drive", "Groups"))
+for session, clock, members, latest, skew, drive in clock_rows:
+    print("%-12s %-8s %16.1f %6.0f %16.1f %6.0f %11.1f  %s"
+          % (session, clock, latest, insertion_limit, skew, skew_limit, drive, members))
+print("(Port drive: from the port to the first input on its net, left out of the arrivals)")
 
 print()
+if sorted(modes) != ["func", "shift"] or sorted(corners) != ["fast", "slow"]:
+    failures.append("a run of %s at %s covers only part of the modes and corners"
+                    % (" and ".join(modes), " and ".join(corners)))
 if development:
     failures.append("a run without parasitics gives development figures only")
 for failure in failures:
