@@ -38,24 +38,17 @@ offset_limit=${OFFSET_LIMIT_PS:-80}
 # Clock arrival schedule (Kemmerer-CPR timing constraints, section 5)
 # Offset and tolerance of each group against the top's clk_dsp registers'
 # mean arrival. In func the hclk registers are held to their own mean.
-top_offset=${TOP_FLOP_OFFSET_PS:-0}
-top_tolerance=${TOP_FLOP_TOLERANCE_PS:-50}
-lane_offset=${LANE_FLOP_OFFSET_PS:-0}
-lane_tolerance=${LANE_FLOP_TOLERANCE_PS:-50}
-sram_offset=${SRAM_PIN_OFFSET_PS:--55}
-sram_tolerance=${SRAM_PIN_TOLERANCE_PS:-20}
-hclk_offset=${HCLK_FLOP_OFFSET_PS:-0}
-hclk_tolerance=${HCLK_FLOP_TOLERANCE_PS:-50}
-schedule="top $top_offset $top_tolerance lanes $lane_offset $lane_tolerance srams $sram_offset $sram_tolerance
-          hclk $hclk_offset $hclk_tolerance"
+schedule=(top   "${TOP_FLOP_OFFSET_PS:-0}"   "${TOP_FLOP_TOLERANCE_PS:-50}"
+          lanes "${LANE_FLOP_OFFSET_PS:-0}"  "${LANE_FLOP_TOLERANCE_PS:-50}"
+          srams "${SRAM_PIN_OFFSET_PS:--55}" "${SRAM_PIN_TOLERANCE_PS:-20}"
+          hclk  "${HCLK_FLOP_OFFSET_PS:-0}"  "${HCLK_FLOP_TOLERANCE_PS:-50}")
 
 command -v sta > /dev/null || fail "sta not found"
 
-schedule_entries=($schedule)
-for ((k = 0; k < ${#schedule_entries[@]}; k += 3)); do
-  group=${schedule_entries[k]}
-  offset=${schedule_entries[k + 1]}
-  tolerance=${schedule_entries[k + 2]}
+for ((k = 0; k < ${#schedule[@]}; k += 3)); do
+  group=${schedule[k]}
+  offset=${schedule[k + 1]}
+  tolerance=${schedule[k + 2]}
   [[ $offset =~ ^-?[0-9]+(\.[0-9]+)?$ && $tolerance =~ ^[0-9]+(\.[0-9]+)?$ ]] \
     || fail "the $group group's offset '$offset' or tolerance '$tolerance' is not a number of ps"
   if awk -v offset="$offset" -v limit="$offset_limit" 'BEGIN { exit !(offset > limit || -offset > limit) }'; then
@@ -201,7 +194,7 @@ for note in "${development[@]}"; do
   echo "note: $note"
 done
 
-python3 - "$build" "$modes" "$corners" "$insertion_limit" "$skew_limit" "${#development[@]}" $schedule <<'PYTHON'
+python3 - "$build" "$modes" "$corners" "$insertion_limit" "$skew_limit" "${#development[@]}" "${schedule[@]}" <<'PYTHON'
 import os, sys
 
 build, modes, corners = sys.argv[1], sys.argv[2].split(), sys.argv[3].split()
