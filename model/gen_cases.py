@@ -16,7 +16,7 @@ from cpr_model import (BEAT_SYMBOLS, CONFIG_REGISTERS, LANES, RESET_VALUES,
                        REG_ACQ_GAIN, REG_CONTROL, REG_FREQUENCY, REG_ID,
                        REG_LOCK_CONFIG, REG_PILOT_COUNT, REG_SLIP_COUNT,
                        REG_STATUS, REG_TRACK_GAIN, RESET_DELAY, STAGE_LANE_OUT,
-                       STAGE_SCAN, WRITE_MASKS, Config, CprModel, wrap1024)
+                       STAGE_SCAN, TEST_ROTATIONS, WRITE_MASKS, Config, CprModel, wrap1024)
 
 ROOT          = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES         = os.path.join(ROOT, "tests", "cases")
@@ -223,6 +223,35 @@ def case_ring_edge():
     return Case("ring_edge", cycles, config, schedule,
                 Impairments(phase=40.8, noise=0.5, pattern=(15.0, 0.0, 0.0, 0.0)),
                 seed=1515, writes=default_writes(config))
+
+
+def ring_edge_sweep(name, pattern, seed):
+    stair = 48
+    cycles = FIRST_BEAT + TEST_ROTATIONS * stair + 176
+    schedule = Schedule(cycles)
+    schedule.traffic(FIRST_BEAT, cycles)
+    schedule.pilots(32)
+    config = Config(loop_enable=0)
+
+    # The phase starts 0.5 degrees past rotation 0 and climbs one rotation
+    # every 48 beats, so that each rotation b in turn fits the unshifted
+    # symbols and ties closely with b + 1. The shifted symbols sit 15.5 degrees
+    # further on, where a symbol sent at ring 5's middle point lies in the
+    # last sub-band of that point's region in b.
+    rotation = 90.0 / TEST_ROTATIONS
+    steps = tuple((beat * BEAT_SYMBOLS, rotation)
+                  for beat in range(stair, TEST_ROTATIONS * stair, stair))
+    return Case(name, cycles, config, schedule,
+                Impairments(phase=-45.0 + 0.5, noise=0.25, steps=steps, pattern=pattern),
+                seed=seed, writes=default_writes(config), shaping=0.0)
+
+
+def case_ring_edge_even():
+    return ring_edge_sweep("ring_edge_even", (15.5, 0.0, 15.5, 0.0), seed=1516)
+
+
+def case_ring_edge_odd():
+    return ring_edge_sweep("ring_edge_odd", (0.0, 15.5, 0.0, 15.5), seed=1517)
 
 
 def case_gaps():
@@ -461,6 +490,8 @@ PHASES = {"workload":          case_workload,
           "alternate":         case_alternate,
           "heavy_noise":       case_heavy_noise,
           "ring_edge":         case_ring_edge,
+          "ring_edge_even":    case_ring_edge_even,
+          "ring_edge_odd":     case_ring_edge_odd,
           "slips":             case_slips,
           "poor_fit":          case_poor_fit,
           "gaps":              case_gaps,
@@ -483,8 +514,8 @@ RUN_PHASES = {"workload":    ("workload",),
               "phase_noise": ("phase_noise",),
               "ramp":        ("ramp", "rising_half_turn", "falling_half_turn"),
               "alternate":   ("alternate",),
-              "heavy_noise": ("heavy_noise", "ring_edge", "rotated_grid",
-                              "overload"),
+              "heavy_noise": ("heavy_noise", "ring_edge", "ring_edge_even",
+                              "ring_edge_odd", "rotated_grid", "overload"),
               "slips":       ("slips", "poor_fit"),
               "dsp_reset":   ("dsp_reset",),
               "relock":      ("relock",),

@@ -229,6 +229,63 @@ def test_ring_edge_puts_middle_ring_symbols_at_the_region_edge():
     assert edge.sum() >= 8 * LANES
 
 
+RING_EDGE_SWEEPS = {"ring_edge_even": (0, 2), "ring_edge_odd": (1, 3)}
+
+# Ring 5's middle point owns |u| <= INNER about each rotation, and the inner
+# test of lane_bps_score reads its last FINE LSB apart from the coarse bands.
+MIDDLE_SPACING = cpr_model.RING_POINTS[5][1] - cpr_model.RING_POINTS[5][0]
+INNER = (MIDDLE_SPACING - 1) // 2
+ROTATION_PERIOD = len(ROTATIONS) // (len(ROTATIONS) & -len(ROTATIONS))
+FINE = 2 * INNER % (1024 * ROTATION_PERIOD // len(ROTATIONS))
+
+
+def middle_edge(candidates, rotation):
+    """Ring 5 symbols in the fine sub-band of the middle region of a rotation."""
+    ring5 = (((candidates[..., 0] - candidates[..., 1]) % 1024 == MIDDLE_SPACING)
+             & ((candidates[..., 1] - candidates[..., 2]) % 1024 == MIDDLE_SPACING))
+    offset = (candidates[..., 1] - ROTATIONS[rotation]) % 1024
+    return ring5 & (offset >= INNER - FINE) & (offset <= INNER)
+
+
+@pytest.mark.parametrize("name", sorted(RING_EDGE_SWEEPS))
+def test_ring_edge_sweep_puts_middle_ring_symbols_at_the_region_edge(name):
+    assert name in gen_cases.RUN_PHASES["heavy_noise"]
+    _, _, trace, _ = gen_cases.run_case(gen_cases.PHASES[name]())
+    beats = np.flatnonzero(trace.slot["beat"] >= 0)
+    candidates = trace.slot["candidates"][beats]
+    best = trace.slot["best"][beats]
+    for symbol in RING_EDGE_SWEEPS[name]:
+        edge = middle_edge(candidates[:, :, symbol], best)
+        assert edge.sum() >= 8 * LANES, f"{name}: symbol {symbol}"
+
+
+@pytest.mark.parametrize("name", sorted(RING_EDGE_SWEEPS))
+def test_ring_edge_sweep_shows_the_middle_region_edge_at_dm(name, monkeypatch):
+    """Without the fine sub-band for one symbol and one rotation in every lane,
+    as the inner test reads with that term held at 0, dm_data changes."""
+    case = gen_cases.PHASES[name]()
+    exact, _, _, _ = gen_cases.run_case(case)
+    scores = cpr_model.lane_scores
+    missed = []
+    for symbol in RING_EDGE_SWEEPS[name]:
+        for rotation in range(len(ROTATIONS)):
+            def without_edge(candidates, symbol=symbol, rotation=rotation):
+                result = scores(candidates)
+                own = candidates[:, :, symbol]
+                far = np.abs(wrap1024(own[..., 2] - ROTATIONS[rotation])) >> 2
+                result[:, :, symbol, rotation] = np.where(middle_edge(own, rotation),
+                                                          np.minimum(far, 63),
+                                                          result[:, :, symbol, rotation])
+                return result
+
+            monkeypatch.setattr(cpr_model, "lane_scores", without_edge)
+            changed, _, _, _ = gen_cases.run_case(case)
+            if changed["expect.hex"] == exact["expect.hex"]:
+                missed.append((symbol, rotation))
+    monkeypatch.setattr(cpr_model, "lane_scores", scores)
+    assert not missed
+
+
 def test_short_dsp_reset_falls_between_scan_and_decision():
     case = gen_cases.RUNS["dsp_reset"]()
     _, _, trace, _ = gen_cases.run_case(case)
