@@ -116,6 +116,12 @@ heavy_noise  heavy_noise        loop disabled, noise of 3 LSB per dimension and 
                                 symbol 0 of every lane 15 degrees off the other symbols,
                                 so that ring 5 symbols there lie at the edge of the middle
                                 point's region
+\            ring_edge_even     loop disabled, uniform 64-QAM at a phase that climbs one
+                                rotation every 48 beats, with symbols 0 and 2 of every lane
+                                15.5 degrees ahead of the others, so that ring 5 symbols
+                                there lie at the edge of the middle point's region in each
+                                rotation in turn (section 3.4)
+\            ring_edge_odd      as ring_edge_even, with symbols 1 and 3 ahead
 \            rotated_grid       loop disabled, uniform 64-QAM without noise at a constant
                                 phase of 45 degrees, which puts the corner points on the
                                 axes at 79 LSB. Every dm symbol must be decided right.
@@ -244,6 +250,43 @@ The heavy_noise run depends on no latency. Its loop is disabled, and it has
 no reset and no register read after the opening ones, so its decisions and
 lock changes are the same with any of the model's stage constants moved by
 two cycles. Its seed stays as it is.
+
+3.4 Edge of the middle region
+-----------------------------
+
+Ring 5 alone has a middle point, at 512, with its other points 419 LSB to
+either side (Kemmerer-CPR carrier frequency and phase recovery, section 3.3).
+In the score of rotation b (section 3.5 there), the middle point is the
+nearest while u = theta' - 512 - rot_b lies between -209 and 209. The lane's
+inner test reads that region in bands of 64 LSB up to u = 174, and the last
+35 LSB, from 175 to 209, by a compare of its own. That compare stands once
+for each symbol of the lane and each of the 16 rotations, and it shows at the
+output only where the rotation whose score it sets is about to win a window.
+
+The ring_edge_even and ring_edge_odd phases reach all 64 of those compares.
+Their loop is disabled, the points are uniform 64-QAM and the noise is 0.25
+LSB per dimension. The phase starts 0.5 degrees past rotation 0 and climbs by
+one rotation, 5.625 degrees, every 48 beats. Each rotation b in turn fits the
+unshifted symbols, and the window sums of b and b + 1 lie close together.
+The shifted symbols sit 16 degrees past b, at u near 182, where the outer
+point lies about 55 LSB further off than the middle one. Without the last
+band's compare, a symbol sent at the middle point there takes the outer
+point's distance. That raises the sum of b by about 14, which moves some
+windows to b + 1 and so changes dm_data.
+
+ring_edge_even shifts symbols 0 and 2, and ring_edge_odd shifts symbols 1
+and 3. In the model, holding the compare at 0 in every lane for any one
+symbol and rotation changes at least 4 cycles of the dm output of its phase.
+``test_ring_edge_sweep_shows_the_middle_region_edge_at_dm`` holds all 64, and
+``test_ring_edge_sweep_puts_middle_ring_symbols_at_the_region_edge`` holds
+the shifted symbols at the edge of the rotation that each window selects.
+
+A compare held at 0 in one lane alone moves fewer windows, and in the model
+the two sweeps reach 331 of the 512 compares of the eight lanes. ring_edge
+therefore stays as it was. It reaches lane 3's compare of symbol 0 and
+rotation 15, which the top's draw holds as mutant 34 (section 5.4), and a
+run of that draw with ring_edge replaced by an even sweep of another seed
+lost it.
 
 4 Rank weight
 =============
@@ -499,3 +542,45 @@ flop output forced unknown
 
 The top's final netlist did not exist during this work, so the run on both
 final netlists was not made.
+
+5.7 Middle region edge
+----------------------
+
+The lane's draw over all modules on the RTL of 1b7cb00 holds mutant 23, the
+compare of the last band of ring 5's middle region (section 3.4) held at 0
+for symbol 1 and rotation 4. ring_edge reaches that compare only for symbol 0
+and rotation 15, so 23 survived and the draw caught 29 of 30. The
+ring_edge_even and ring_edge_odd phases now follow ring_edge in the
+heavy_noise run, which grows from 3,360 to 5,760 cycles. No other run
+changes its vectors.
+
+The following table lists the checks run on these vectors, each with its
+folder under ``build/``. Every signoff run used ``-j 4``.
+
+==================================  ================  ==========================================
+Check                               Run               Result
+==================================  ================  ==========================================
+``pytest -q tests/test_model.py``                     30 passed
+``gen_cases.py --check``                              12 runs match tests/cases
+Top: lock, design, bench,           bench_top         bench 17 of 17 items, lines 100% (959 of
+coverage                                              959), branches 98.9% (277 of 280)
+Lane: lock, design, bench,          mutants_lane      bench 15 of 15 items, lines 100% (451 of
+coverage, mutants                                     451), branches 99.1% (114 of 115),
+                                                      mutants 30 of 30 over all modules, 23
+                                                      caught in heavy_noise, and 13 of 13 in
+                                                      control logic
+Top: lock, design, bench,           mutants_top_edge  mutants 30 of 30 over all modules, 34
+coverage, mutants                                     caught in heavy_noise, and 17 of 20 in
+                                                      control logic, with survivors 92, 101
+                                                      and 108 (section 5.5)
+==================================  ================  ==========================================
+
+Both lane draws name the same mutants as the run before the change, which
+also caught 13 of 13 in control logic. The control draw holds only 13
+mutants that are not equivalent. The two sweeps decide the same in the model
+with any stage constant moved by -2 or +2 cycles, so the heavy_noise run
+still depends on no latency (section 3.3). The top's twelve runs take 2.0 s
+of simulation together. ``tests/run_lane_records.sh``,
+``tests/run_four_state.sh`` and gate-level simulation were not run. The
+alternate run, whose records ``run_lane_records.sh`` compares, keeps its
+vectors.
