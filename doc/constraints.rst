@@ -199,8 +199,10 @@ and the lanes share one mean arrival. The top's tree reaches this by driving
 each lane's clk_dsp pin earlier by the lane's own insertion delay (210 ps at
 SS and 140 ps at FF in the routed lane), which the lane's timing view carries
 as its clock tree path. The SRAM clock pins are the one intentional offset.
-The following table gives the schedule that the top's tree aims at and that
-the flat timing check holds the built tree to.
+The following table gives the schedule that the top's tree aims at and
+against which the flat timing check judges each group in func and shift at
+SS and FF. The built tree's figures are in the Kemmerer-CPR integration
+datasheet, section 4.
 
 ========================================  ===========  =========  ==============================
 Sinks                                     Offset (ps)  Tolerance  Path served
@@ -243,7 +245,7 @@ and clk_dsp registers as shift launches them, from scan_clk's port.
 No other register is clocked apart. The tree builds every clock gate clone
 and every group of free registers as an equal sink, and the repairs size,
 buffer and feed data paths only, so each register not named in the table
-must sit within the tolerance of its row.
+is held to the tolerance of its row.
 
 6 Exceptions
 ============

@@ -106,19 +106,25 @@ The port budgets count from the mean arrival of the block's own registers,
 not from the clock pin. The chip's tree must therefore treat clk_dsp and
 hclk as macro clock pins with the block's insertion behind them, and clock
 the chip's registers that face the block at that mean arrival. The
-following table gives the insertion from the clk_dsp port in func, from the
-flat timing check of ``make_signoff_resumed``.
+following table gives the insertion from each clock port, from the flat
+timing check on the final databases of ``input_scale``. It leaves out the
+port's own drive onto its net (5.0 ps on clk_dsp and 34.8 ps on hclk at
+SS).
 
-======  =============  ======  ========  =========  ========
-Corner  Sinks          Count   Min (ps)  Mean (ps)  Max (ps)
-======  =============  ======  ========  =========  ========
-SS      top flops      5,363   512.7     592.1      648.4
-SS      lane flops     33,472  542.3     590.0      666.4
-SS      SRAM pins      20      482.6     491.3      503.3
-FF      top flops      5,363   360.0     417.6      462.3
-FF      lane flops     33,472  375.3     419.8      501.0
-FF      SRAM pins      20      333.4     340.9      348.6
-======  =============  ======  ========  =========  ========
+======  =====  ==========  ======  ========  =========  ========
+Corner  Mode   Sinks       Count   Min (ps)  Mean (ps)  Max (ps)
+======  =====  ==========  ======  ========  =========  ========
+SS      func   top flops   5,638   527.0     566.1      595.0
+SS      func   lane flops  33,888  545.5     567.1      588.9
+SS      func   SRAM pins   20      482.0     507.3      532.4
+SS      func   hclk flops  183     596.6     615.6      624.2
+FF      func   top flops   5,638   362.3     398.6      440.3
+FF      func   lane flops  33,888  369.2     391.4      417.1
+FF      func   SRAM pins   20      325.1     342.0      360.9
+FF      func   hclk flops  183     335.0     348.4      354.3
+SS      shift  top flops   5,638   590.9     630.0      658.9
+SS      shift  hclk flops  183     670.4     689.4      698.1
+======  =====  ==========  ======  ========  =========  ========
 
 The SRAM pins' arrivals rest on the register file's typical view and are
 estimates.
@@ -134,28 +140,28 @@ clk_dsp, hclk and scan_clk are stopped.
 4 Skew schedule
 ===============
 
-The block's tree is built to the following schedule (Kemmerer-CPR timing
+The block's tree aims at the following schedule (Kemmerer-CPR timing
 constraints, section 5), which the header of each delivered constraint file
-of the top repeats. The offsets are against the mean arrival of the top's clk_dsp
-registers.
+of the top repeats. The offsets are against the mean arrival of the top's
+clk_dsp registers. The built columns give each group's earliest and latest
+arrival less that mean and the offset, from the flat timing check on the
+final databases of ``input_scale``.
 
 ========================================  ===========  =========  =================  =================
 Sinks                                     Offset (ps)  Tolerance  Built, SS (ps)     Built, FF (ps)
 ========================================  ===========  =========  =================  =================
-Top clk_dsp registers                     0            +/- 50     -79.4 to +56.3     -57.6 to +44.7
-Registers of lanes 0 to 7                 0            +/- 50     -49.8 to +74.3     -42.3 to +83.4
-Symbol and record SRAM clock pins         -55          +/- 20     -109.5 to -88.8    -84.2 to -69.0
+Top clk_dsp registers                     0            +/- 50     -39.1 to +28.9     -36.3 to +41.7
+Registers of lanes 0 to 7                 0            +/- 50     -20.6 to +22.8     -29.4 to +18.5
+Symbol and record SRAM clock pins         -55          +/- 20     -29.1 to +21.3     -18.5 to +17.3
                                                                   (est.)             (est.)
-hclk registers, against hclk's own mean   0            +/- 50     not in the run     not in the run
-hclk registers, against the top's         0            +/- 50     not in the run     not in the run
+hclk registers, against hclk's own mean   0            +/- 50     -19.0 to +8.6      -13.4 to +5.9
+hclk registers, against the top's         0            +/- 50     +40.4 to +68.1     -45.1 to -25.8
 clk_dsp registers (shift)
 ========================================  ===========  =========  =================  =================
 
-The built columns are the spread of each group's arrivals in the table of
-section 3.2 against the top flops' mean, from ``make_signoff_resumed``. The
-schedule is missed (section 11). For shift mode, where both muxes pass
-scan_clk, the flow delays the hclk tree until the hclk registers' mean
-arrival at SS is within 10 ps of the clk_dsp registers'.
+The SRAM pins at SS and the hclk registers in shift at SS miss their rows
+(section 11). The scheduled skew over all groups is 68.0 ps at SS and 78.0
+ps at FF in func, and 107.2 ps at SS in shift.
 
 5 Port budgets
 ==============

@@ -122,6 +122,15 @@ Run                       Stage             WNS (ps)  TNS (ps)  Hold      Overfl
                           own reading)
 ``top_stages``            final, detailed   -11.6     -67.3     +5.8      -         0      5,266.3
                           route
+``input_scale``           lane detailed     0.0       0.0       +28.2     0         0      5,877.8
+                          route, signoff
+``input_scale``           clock tree        -13.0     -37.2     +17.0     -         0      5,106.8
+``input_scale``           repair on global  -13.5     -47.2     +21.9     0         -      5,297.2
+                          routes, shift
+                          hold
+``input_scale``           ECO on the        +3.5      0.0       +18.0     0         1      5,305.6
+                          extraction,
+                          final
 ========================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -201,6 +210,13 @@ clock tap the ECO sized; its picture is ``cpr_top_stages_routed.png``.
 ``top_grid`` compares grid variants under the
 lanes' current, from which the grid gained M6 every 2.7 um and a second M7
 strap in each bus gap.
+
+``input_scale`` records both levels built again on the RTL with the input at
+grid unit 8 and the dm_valid gate from dsp_rst_n's port. The lane rows are
+its second build, with the hold margin at 20 ps. The top meets setup and
+hold in the flow's final reports and in every session of the flat check,
+and misses clock groups, its grid and LVS at one clock mux buffer, and one
+M2 spacing at a lane edge; its picture is ``cpr_top_input_scale_routed.png``.
 
 ``top_cts_trunk`` traces the 15 delay buffers on the top's clock trunk to
 the tree builder's macro tree for the clones and its balancing to the latest
