@@ -4,7 +4,7 @@
 
 STITCH_SETTINGS = SCAN_ENABLE DONT_USE CELL_PAD_DETAIL
 CTS_SETTINGS    = DONT_USE CELL_PAD_DETAIL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
-                  CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_BUFFER
+                  CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_BUFFER SLEW_MARGIN
 ROUTE_SETTINGS  = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUSTMENT
 
 # ==============================================================================
@@ -27,6 +27,8 @@ export SETUP_MARGIN         = 15
 export HOLD_MARGIN          = 20
 # Buffer between the scan_en port and its tree
 export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_R
+# Slew and capacitance margin (%) of the repair after the clock tree
+export SLEW_MARGIN          = 20
 
 # Share of each layer's tracks that global routing keeps back
 export ROUTE_ADJUSTMENT     = 0.25
