@@ -232,9 +232,11 @@ asynchronous. In shift both clock muxes pass scan_clk, and a short hclk tree
 then launches the handshake registers too early for the clk_dsp registers
 that capture them, and drives hrdata early against the port's hold budget,
 which counts from scan_clk's mean arrival. The top's clock tree stage
-(``flow/scripts/top_cts.tcl``) therefore delays the hclk tree at its root,
-behind the clock mux, by a chain of buffers until the hclk registers' mean
-arrival at SS is within 10 ps of the top's clk_dsp registers'. The timing
+(``flow/scripts/top_cts.tcl``) therefore delays scan_clk on its way into the
+hclk mux by a chain of buffers, until the hclk registers' mean arrival in
+shift at SS is within 10 ps of the top's clk_dsp registers', or within half
+a chain buffer. The chain is inert in func, where hclk keeps its own short
+tree. The timing
 repairs on the global routes and on the routed top read the func
 constraints, and each is joined by a hold repair that reads the shift
 constraints (``top_shift_hold.tcl``), which time the paths between the hclk

@@ -632,8 +632,7 @@ report_sinks "SRAM pins" $sram_pins
 # the clk_dsp tree, launches into the clk_dsp registers on the chains that
 # cross. A chain of TOP_HCLK_DELAY_BUFFER ahead of hclk_mux_buffer brings
 # the hclk registers' mean arrival to within TOP_HCLK_BALANCE_TOLERANCE of
-# the clk_dsp registers' at SS. In func the two clocks are asynchronous, so
-# the delay costs no path.
+# the clk_dsp registers' at SS.
 # Arrivals count from each mux's output, since in shift both muxes take
 # scan_clk from one net and the ports' own wires play no part.
 
@@ -663,6 +662,108 @@ while { 1 } {
 }
 utl::info FLW 149 [format "hclk registers at %.1f ps after %d delay buffers, clk_dsp registers at %.1f ps (SS)" \
   $host $hclk_chain $hclk_target]
+
+# The chain is measured behind the mux, where the func session times it,
+# and then moves to the mux's scan_clk input, so that it delays shift alone.
+# Behind the mux it also held back hclk in func: its registers sat 702 ps
+# behind the hclk port at SS, against 600 ps (runs/input_scale.rst).
+proc reaches_port { net port depth } {
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] eq $port } {
+      return 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if { $depth == 0 || $driver eq "NULL" } {
+    return 0
+  }
+  foreach pin [[$driver getInst] getITerms] {
+    if { [$pin isInputSignal] && [$pin getNet] ne "NULL" && [reaches_port [$pin getNet] $port [expr { $depth - 1 }]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+if { $hclk_chain > 0 } {
+  set mux_net   [$hclk_root getNet]
+  set mux       [[$mux_net getFirstOutput] getInst]
+  set mux_input [[$block findInst hclk_mux_buffer] findITerm A]
+  set chain_out [$mux_input getNet]
+  set scan_pin  ""
+  foreach pin [$mux getITerms] {
+    if { [$pin isInputSignal] && [$pin getNet] ne "NULL" && [reaches_port [$pin getNet] scan_clk 4] } {
+      set scan_pin $pin
+    }
+  }
+  if { $scan_pin eq "" } {
+    utl::error FLW 147 "no input of [$mux getName] reaches scan_clk"
+  }
+  set scan_net [$scan_pin getNet]
+  $mux_input disconnect
+  $mux_input connect $mux_net
+  $hclk_root disconnect
+  $hclk_root connect $scan_net
+  $scan_pin disconnect
+  $scan_pin connect $chain_out
+  utl::info FLW 146 "$hclk_chain delay buffers moved to [$mux getName]/[[$scan_pin getMTerm] getName], the scan_clk input"
+}
+
+# On its new input the chain also carries scan_clk's longer wire to the
+# hclk mux, so it is trimmed against the two means as shift times them:
+# scan_clk as a clock of its own, with both muxes held on it.
+proc shift_offset { host_flops top_flops } {
+  set_case_analysis 1 [get_ports scan_mode]
+  create_clock -name shift_balance -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks shift_balance]
+  set offset [expr { [mean [sink_arrivals $host_flops]] - [mean [sink_arrivals $top_flops]] }]
+  delete_clock [get_clocks shift_balance]
+  set_case_analysis 0 [get_ports scan_mode]
+  return $offset
+}
+
+if { $hclk_chain > 0 } {
+  set head_pin $hclk_root
+  for { set round 0 } { $round < 4 } { incr round } {
+    set offset [shift_offset $host_flops $top_flops]
+    set steps  [expr { int(round($offset / $::env(TOP_HCLK_DELAY_STEP))) }]
+    utl::info FLW 145 [format "shift: hclk registers %+.1f ps from the clk_dsp registers' mean, %d delay buffers" \
+      $offset $hclk_chain]
+    if { abs($offset) <= $::env(TOP_HCLK_BALANCE_TOLERANCE) || $steps == 0 } {
+      break
+    }
+    if { $steps > 0 } {
+      for { set k 0 } { $k < $steps && $hclk_chain > 1 } { incr k } {
+        set head    [$head_pin getInst]
+        set feed    [$head_pin getNet]
+        set output  [[$head findITerm Y] getNet]
+        foreach pin [$output getITerms] {
+          if { [$pin isInputSignal] } {
+            set next $pin
+          }
+        }
+        $head_pin disconnect
+        $next disconnect
+        $next connect $feed
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $output
+        set head_pin $next
+        incr hclk_chain -1
+      }
+    } else {
+      for { set k 0 } { $k < -$steps } { incr k } {
+        set feed   [$head_pin getNet]
+        set buffer [add_buffer $hclk_master hclk_delay_$hclk_chain {*}[[$head_pin getInst] getLocation] $feed]
+        $head_pin disconnect
+        $head_pin connect [[$buffer findITerm Y] getNet]
+        set head_pin [$buffer findITerm A]
+        incr hclk_chain
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 report_sinks "hclk flops" $host_flops
