@@ -6,12 +6,12 @@
 # Clocks
 # ==============================================================================
 
-# Skew schedule of the built tree (Kemmerer-CPR timing constraints, section 5)
+# Skew schedule that the tree aims at (Kemmerer-CPR timing constraints, section 5)
 #   top clk_dsp registers         0 ps   reference
 #   lane registers (u_lane_*)     0 ps   loop, ring hops and ring wrap
 #   SRAM rclk and wclk pins     -55 ps   SRAM read path into u_window, u_slip
 # Clock timing is propagated from the built tree and needs no latency
-# statement. The flat timing check holds the tree to the schedule.
+# statement. The flat timing check judges each group against its row.
 
 create_clock -name clk_dsp -period 888.89 [get_ports clk_dsp]
 create_clock -name hclk    -period 4000   [get_ports hclk]

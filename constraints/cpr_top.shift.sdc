@@ -6,12 +6,12 @@
 # Clock
 # ==============================================================================
 
-# Skew schedule of the built tree (Kemmerer-CPR timing constraints, section 5)
+# Skew schedule that the tree aims at (Kemmerer-CPR timing constraints, section 5)
 #   top clk_dsp registers         0 ps   reference
 #   lane registers (u_lane_*)     0 ps   loop, ring hops and ring wrap
 #   SRAM rclk and wclk pins     -55 ps   SRAM read path into u_window, u_slip
 # The same tree carries scan_clk through the clock muxes, so the schedule is
-# the functional one. The flat timing check holds the tree to it.
+# the functional one. The flat timing check judges each group against it.
 
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 25 [get_clocks scan_clk]
