@@ -60,6 +60,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# M2 keep-out along every lane edge. The lane's own M2 reaches its
+# boundary, and a top wire routed 13 nm outside the west edge of u_lane_0
+# broke M2 spacing, which the router did not clear in 64 iterations
+# (runs/input_scale.rst).
+set edge [dbu 0.1]
+set m2   [[ord::get_db_tech] findLayer M2]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "cpr_lane" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  odb::dbObstruction_create $block $m2 [expr { $x0 - $edge }] $y0 $x0 $y1
+  odb::dbObstruction_create $block $m2 $x1 $y0 [expr { $x1 + $edge }] $y1
+  odb::dbObstruction_create $block $m2 [expr { $x0 - $edge }] [expr { $y0 - $edge }] [expr { $x1 + $edge }] $y0
+  odb::dbObstruction_create $block $m2 [expr { $x0 - $edge }] $y1 [expr { $x1 + $edge }] [expr { $y1 + $edge }]
+}
+
 # ==============================================================================
 # Channels
 # ==============================================================================
