@@ -800,5 +800,22 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# The mux buffers end up a row off the muxes but in the muxes' orientation,
+# so clk_dsp_mux_buffer sat with its rails on the other supply
+# (runs/input_scale.rst). Each takes its row's.
+foreach buffer { clk_dsp_mux_buffer hclk_mux_buffer } {
+  set inst [$block findInst $buffer]
+  set y    [lindex [$inst getLocation] 1]
+  foreach row [$block getRows] {
+    if { [[$row getBBox] yMin] == $y } {
+      $inst setPlacementStatus PLACED
+      $inst setOrient [$row getOrient]
+      $inst setLocation [lindex [$inst getLocation] 0] $y
+      $inst setPlacementStatus FIRM
+      break
+    }
+  }
+}
+
 global_connect
 write_db $::env(STAGE_OUTPUT)
