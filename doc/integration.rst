@@ -369,26 +369,31 @@ before its detailed route. Its release run is still to come.
 11 Open items
 =============
 
-The block is not signed off at the top level. The following table lists
-what misses its limit in ``make_signoff_resumed``.
+Neither level is signed off. The following table lists what misses its
+limit in ``input_scale``, the build on the RTL with the input at grid unit 8.
 
 ====================================  ===============  =========================
 Item                                  Limit            Figure
 ====================================  ===============  =========================
-Insertion, clk_dsp port to any flop   600 ps           666.4 ps at SS
-Skew over top flops, lane flops and   100 ps           153.7 ps at SS,
-SRAM pins after the schedule                           141.0 ps at FF
-Flat hold, lane to top and shift      met              -4.4 ps at FF
-input ``hwdata``
-IR drop at the top's own cells        2%               VSS 2.116% (est.)
-IR drop at the lanes' centre nodes    2%               VDD 3.50% (est.)
-Top signoff run                       SIGNOFF PASS     FAIL on two stale
-                                                       pending rows, then
-                                                       slack and electrical
-                                                       pass; IR open
+Insertion, hclk port to its           600 ps           624.2 ps at SS (func)
+registers
+Insertion in shift, scan_clk port     600 ps           698.1 ps at SS
+to any flop
+SRAM clock pins against their         +/- 20 ps        -29.1 to +21.3 ps at SS
+offset
+hclk registers against the top's      +/- 50 ps        +40.4 to +68.1 ps at SS
+mean in shift
+Scheduled skew in shift               100 ps           107.2 ps at SS
+Top grid and LVS                      connected,       one clock mux buffer's
+                                      clean            supply pins cut off
+Top slew                              320 ps           346.9 ps at SS, one pin
+Lane slew                             320 ps           341.5 ps at FF
+Outline, lane and top                 9,700 and        10,162 and 208,554 um2
+                                      200,300 um2
+IR drop at the top                    2%               not measured (grid)
 ====================================  ===============  =========================
 
-The committed flow now builds the top's tree from leaf groups of registers
-(``top_cts_trunk``). On the global routes it read a latest flop of 566.8 ps
-and 55.1 ps of skew over the flops at SS, but no signoff run or flat check
-has judged it, and the figures above still come from the earlier tree.
+The top meets setup and hold in both modes at both corners, in sign-off
+and in the flat timing check. The flow's later commits address the hclk
+insertion, the grid fault, the lane's slew and the router's one M2 spacing
+at a lane edge, and have not been built.
