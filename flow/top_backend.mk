@@ -188,7 +188,7 @@ detail-route-top: repair-top
 # then slew, setup and hold in func and the changed nets routed (top_eco.tcl)
 TOP_ECO_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER ROUTE_ADJUSTMENT \
                    DONT_USE CELL_PAD_DETAIL SCAN_ENABLE TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN \
-                   TOP_ECO_SLEW_MARGIN TOP_SETUP_PASSES TOP_LANE_HOLD_DERATE TOP_REPAIR_INPUT_GUARD TOP_THREADS
+                   TOP_ECO_SLEW_MARGIN TOP_SLEW_LIMIT TOP_SETUP_PASSES TOP_LANE_HOLD_DERATE TOP_REPAIR_INPUT_GUARD TOP_THREADS
 
 # Hold margin (ps): the final reports read an earlier ECO's result as
 # sign-off did (-10.0 ps at FF on the same endpoint), so the margin covers
@@ -198,6 +198,8 @@ export TOP_ECO_HOLD_MARGIN  = 4
 export TOP_ECO_SETUP_MARGIN = 3
 # Slew and capacitance margin (%)
 export TOP_ECO_SLEW_MARGIN  = 10
+# Slew limit (ps): the kit's default_max_transition, which sign-off judges
+export TOP_SLEW_LIMIT       = 320
 
 eco-top: private TOP_THREADS = 14
 

@@ -111,6 +111,8 @@ foreach { label values } [list top_flops $top lane_pins $lane lane_flops $inside
 }
 puts $summary [format "%-22s %.1f" dsp_skew_ps       $skew]
 puts $summary [format "%-22s %d"   sram_clock_pins   [llength $sram_pins]]
+puts $summary [format "%-22s %d"   slew_misses       [sta::max_slew_violation_count]]
+puts $summary [format "%-22s %d"   cap_misses        [sta::max_capacitance_violation_count]]
 
 # Standard cells of the top, taps and end caps left out
 set cells 0

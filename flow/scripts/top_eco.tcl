@@ -52,20 +52,21 @@ global_route -start_incremental
 # 1. Slew and setup where they miss
 # ==============================================================================
 
+# Every net here has its extracted wire, so a miss goes first to its driver,
+# which is sized one drive strength up in its own family, up to four steps
+# while a pin stays over a limit tightened by TOP_ECO_SLEW_MARGIN per cent.
+# repair_design comes only after that, for what sizing leaves: the nets it
+# builds have no parasitics here (EST-0027, wire load models), so it judges
+# a new buffer by its pin loads alone. In the build of runs/input_scale.rst
+# it ran first, and one of its 29 buffers (a BUFx2) drove about 170 um of
+# wire into u_ingress/port_data[350] at 346.9 ps against 320 ps once
+# routed. An input pin over the limit names its net's driver: sizing the
+# load's own cell once raised a macro tap's input from the clock tree to
+# 442.7 ps (runs/top_stages.rst).
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
-if { $slew_misses + $cap_misses > 0 } {
-  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
-}
-utl::info FLW 277 "$slew_misses slew and $cap_misses capacitance misses before repair, [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] after"
-# A driver still over the slew limit goes one drive strength up in its
-# own family, up to three steps while its pin stays over. repair_design's
-# own estimate of a wire reads less than the extraction, and once left an
-# INVx1 into a lane's beat_data pin at 321.0 ps against 320 ps
-# (runs/top_chain_final.rst). A net that repair_design split has no
-# parasitics until it is routed and extracted. An input pin over the limit
-# names its net's driver: sizing the load's own cell once raised a macro
-# tap's input from the clock tree to 442.7 ps (runs/top_stages.rst).
+set slew_limit  [expr { $::env(TOP_SLEW_LIMIT) * (100.0 - $::env(TOP_ECO_SLEW_MARGIN)) / 100.0 }]
+set_max_transition $slew_limit [current_design]
 proc slew_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -82,8 +83,9 @@ proc slew_violators {} {
   }
   return $pins
 }
+set margin_misses [sta::max_slew_violation_count]
 set upsized 0
-for { set round 0 } { $round < 3 } { incr round } {
+for { set round 0 } { $round < 4 } { incr round } {
   set pins [slew_violators]
   if { [llength $pins] == 0 } {
     break
@@ -113,7 +115,7 @@ for { set round 0 } { $round < 3 } { incr round } {
       continue
     }
     set bigger ""
-    foreach next { 2 3 4 5 6 8 } {
+    foreach next { 2 3 4 5 6 8 10 12 } {
       if { $next > $size && [[ord::get_db] findMaster $stem$next$tail] ne "NULL" } {
         set bigger $stem$next$tail
         break
@@ -128,6 +130,12 @@ for { set round 0 } { $round < 3 } { incr round } {
     incr upsized
   }
 }
+set sized_left [sta::max_slew_violation_count]
+if { $sized_left + $cap_misses > 0 } {
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+}
+utl::info FLW 277 "$slew_misses slew and $cap_misses capacitance misses before repair ($margin_misses over the ECO's tightened limit of [format %.1f $slew_limit] ps), $upsized drivers sized, $sized_left left to repair_design; [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] after"
+set_max_transition $::env(TOP_SLEW_LIMIT) [current_design]
 report_check_types -max_slew -max_capacitance -violators
 if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(TOP_ECO_SETUP_MARGIN) } {
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_passes $::env(TOP_SETUP_PASSES) -verbose
