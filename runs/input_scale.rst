@@ -88,7 +88,7 @@ hclk flops from the port  689.5 / 705.5 /    627.2 / 643.7 /       596.6 / 615.6
                           717.1 ps           655.4 ps              624.2 ps
 SRAM pins, SS             528.9 / 536.2 /    530.1 / 538.9 /       482.0 / 507.3 /
                           552.5 ps           557.1 ps              532.4 ps
-Hold buffers              -                  703 func, 553 shift   +4.1 psBUF
+Hold buffers              -                  703 func, 553 shift   78 shift, 7 func (ECO)
 ========================  =================  ====================  =====================
 
 On the global routes the shift pass read hold -67.3 ps at FF before its
