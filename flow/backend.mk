@@ -90,19 +90,39 @@ route-lane: cts-lane
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER DONT_USE
+LANE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUSTMENT DONT_USE \
+                    CELL_PAD_DETAIL LANE_SLEW_LIMIT LANE_ECO_SLEW_MARGIN LANE_ECO_GROUP LANE_ECO_BUFFER
+
+# The ECO on the routed lane's extraction (lane_eco.tcl): a net over the
+# slew limit less the margin (%) gets its loads split into groups of at most
+# LANE_ECO_GROUP, each behind one buffer. The limit (ps) is the kit's
+# default_max_transition, which sign-off judges.
+export LANE_SLEW_LIMIT      = 320
+export LANE_ECO_SLEW_MARGIN = 10
+export LANE_ECO_GROUP       = 16
+export LANE_ECO_BUFFER      = BUFx4f_ASAP7_75t_L
 LANE_VIEWS      = $(LANE)/final
 
 .PHONY: detail-route-lane
 detail-route-lane: route-lane
 	$(call lane_stage,5_2_detail_route,detail_route.tcl,$(LANE)/5_1_global_route.odb,$(DETAIL_SETTINGS),5_1_global_route)
 	@grep -E "Number of violations" $(LANE)/logs/5_2_detail_route.log | tail -n 1
-	$(call lane_stage,5_3_fill,fill.tcl,$(LANE)/5_2_detail_route.odb,FILL_CELLS,5_2_detail_route)
+	@STAGE_INPUT=$(LANE)/5_2_detail_route.odb STAGE_OUTPUT=$(LANE)/5_3_extract.spef \
+	  $(STAGE) 5_3_extract $(LANE)/5_3_extract.spef $(LANE)/logs/5_3_extract.log \
+	  "$(LANE)/stamps/5_2_detail_route $(SCRIPTS)/top_extract.tcl" -- $(OPENROAD) $(SCRIPTS)/top_extract.tcl
+	@STAGE_KEY="$(call stage_key,$(LANE_ECO_SETTINGS))" STAGE_INPUT=$(LANE)/5_2_detail_route.odb \
+	  STAGE_SPEF=$(LANE)/5_3_extract.spef STAGE_OUTPUT=$(LANE)/5_4_eco.odb \
+	  $(STAGE) 5_4_eco $(LANE)/5_4_eco.odb $(LANE)/logs/5_4_eco.log \
+	  "$(LANE)/stamps/5_3_extract $(SCRIPTS)/lane_eco.tcl $(SCRIPTS)/top_procs.tcl $(LANE_TCL)" -- \
+	  $(OPENROAD) $(SCRIPTS)/lane_eco.tcl
+	@grep -E "FLW-030[4-9]" $(LANE)/logs/5_4_eco.log
+	$(call lane_stage,5_5_fill,fill.tcl,$(LANE)/5_4_eco.odb,FILL_CELLS,5_4_eco)
 
 # The final stage writes 6_final.{odb,spef,v,def}; its stamp stands on the
 # database alone.
 .PHONY: final-lane
 final-lane: detail-route-lane
-	$(call lane_stage,6_final,final.tcl,$(LANE)/5_3_fill.odb,,5_3_fill)
+	$(call lane_stage,6_final,final.tcl,$(LANE)/5_5_fill.odb,,5_5_fill)
 	@STAGE_KEY="" $(STAGE) 6_gds $(LANE)/6_final.gds $(LANE)/logs/6_gds.log \
 	  "$(LANE)/stamps/6_final $(SCRIPTS)/stream_gds.sh" -- $(SCRIPTS)/stream_gds.sh cpr_lane $(LANE)/6_final.def $(LANE)/6_final.gds
 	$(call corner_reports,6_final,$(LANE)/6_final.spef)

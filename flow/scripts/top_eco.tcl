@@ -92,11 +92,23 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
   set sized [dict create]
   foreach pin $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if { $inst eq "NULL" } {
-      utl::error FLW 287 "$pin over the slew limit: no instance [file dirname $pin]"
+    # An output port over the limit names its net's driver.
+    set port [$block findBTerm $pin]
+    if { $port ne "NULL" } {
+      set driver [expr { [$port getNet] eq "NULL" ? "NULL" : [[$port getNet] getFirstOutput] }]
+      if { $driver eq "NULL" } {
+        utl::warn FLW 288 "port $pin over the slew limit: no driving cell on its net, left"
+        continue
+      }
+      set inst  [$driver getInst]
+      set iterm "NULL"
+    } else {
+      set inst [$block findInst [file dirname $pin]]
+      if { $inst eq "NULL" } {
+        utl::error FLW 287 "$pin over the slew limit: no instance [file dirname $pin]"
+      }
+      set iterm [$inst findITerm [file tail $pin]]
     }
-    set iterm [$inst findITerm [file tail $pin]]
     if { $iterm ne "NULL" && [$iterm isInputSignal] } {
       set driver [[$iterm getNet] getFirstOutput]
       if { $driver eq "NULL" } {

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# top_extract.tcl: parasitics of the routed top ahead of its ECO
+# top_extract.tcl: parasitics of a routed level ahead of its ECO (top and lane)
 # -----------------------------------------------------------------------------
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
