@@ -103,7 +103,11 @@ for { set round 0 } { $round < 4 } { incr round } {
       set inst  [$driver getInst]
       set iterm "NULL"
     } else {
+      # The report gives bus bits unescaped; the database keeps them escaped.
       set inst [$block findInst [file dirname $pin]]
+      if { $inst eq "NULL" } {
+        set inst [$block findInst [string map {\[ \\[ \] \\]} [file dirname $pin]]]
+      }
       if { $inst eq "NULL" } {
         utl::error FLW 287 "$pin over the slew limit: no instance [file dirname $pin]"
       }
@@ -122,14 +126,23 @@ for { set round 0 } { $round < 4 } { incr round } {
     }
     dict set sized [$inst getName] 1
     set master [[$inst getMaster] getName]
-    if { ![regexp {^(.*x)(\d+)(_ASAP7_75t_\w+)$} $master -> stem size tail] } {
+    if { ![regexp {^(.*x)(\d+)(f?_ASAP7_75t_\w+)$} $master -> stem size tail] } {
       utl::warn FLW 288 "$pin over the slew limit: $master has no drive strength in its name, left"
       continue
     }
     set bigger ""
-    foreach next { 2 3 4 5 6 8 10 12 } {
-      if { $next > $size && [[ord::get_db] findMaster $stem$next$tail] ne "NULL" } {
-        set bigger $stem$next$tail
+    foreach next { 2 3 4 5 6 8 10 12 16 24 } {
+      if { $next <= $size } {
+        continue
+      }
+      # BUFx12f goes to BUFx16f, else to the plain family's next size
+      foreach candidate [list $stem$next$tail $stem$next[string trimleft $tail f]] {
+        if { [[ord::get_db] findMaster $candidate] ne "NULL" } {
+          set bigger $candidate
+          break
+        }
+      }
+      if { $bigger ne "" } {
         break
       }
     }
