@@ -29,8 +29,8 @@ hclk                           250 MHz, asynchronous to clk_dsp
 scan_clk                       100 MHz, scan shift only
 Latency, eq to dm              152 cycles plus 120 beats (section 5.5)
 Frequency loop latency         20 cycles (limit 32)
-Acquisition, default gains     up to 0.00045 rad per symbol either way,
-                               from any carrier phase (2.6 MHz at 36 GBd,
+Acquisition, default gains     up to 0.0004 rad per symbol either way,
+                               from any carrier phase (2.3 MHz at 36 GBd,
                                section 4.1)
 Test rotations B               16 (``TEST_ROTATIONS`` in ``cpr_pkg``)
 Symbol window                  128 beats, read 120 beats after write
@@ -303,7 +303,7 @@ locked. Stage B (cycle 16) updates the frequency word ``f <= f + i`` (32 bits,
 signed, wrapping) and registers ``p``.
 
 With the default gains the loop acquires and locks at every frequency offset
-up to 0.00045 rad per symbol in either direction (2.6 MHz at 36 GBd), from
+up to 0.0004 rad per symbol in either direction (2.3 MHz at 36 GBd), from
 any starting carrier phase, in the reference model with and without noise.
 Beyond it the loop can settle on a false frequency word and stay acquiring,
 depending on the starting phase.
