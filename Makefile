@@ -30,7 +30,7 @@ help:
 	@echo "Lane:  synth-lane floorplan-lane place-lane ci-lane stitch-lane cts-lane route-lane detail-route-lane"
 	@echo "       final-lane views-lane picture-lane signoff-early-lane"
 	@echo "Top:   synth-top floorplan-top global-place-top place-top ci-top stitch-top cts-top route-top"
-	@echo "       repair-top detail-route-top eco-top final-top picture-top"
+	@echo "       repair-top detail-route-top eco-top vt-top final-top picture-top"
 	@echo "All:   signoff (both levels to GDS, signoff at each level, the project's own checks)"
 	@echo "       views (hand-off views of both levels in build/views/)"
 	@echo "Stages rerun when the content of their inputs changes; results in build/LEVEL/."

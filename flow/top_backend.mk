@@ -225,6 +225,17 @@ TOP_ECO_DRC_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK
 export ECO_DRC_STRIP = 0.1
 export ECO_DRC_REACH = 2.0
 
+# Register Vt swaps on the filled database (top_eco_vt.tcl): flip-flops on
+# paths under the setup margin at SS go to SLVT, which changes no wire, unless
+# a path into or out of one then holds under the hold margin (ps) at SS or FF
+# in func or shift; rounds of selection and hold checks, four hold sessions
+# of TOP_VT_THREADS side by side
+TOP_VT_SETTINGS = TOP_VT_SETUP_MARGIN TOP_VT_HOLD_MARGIN TOP_VT_ROUNDS TOP_VT_THREADS
+export TOP_VT_SETUP_MARGIN = 8
+export TOP_VT_HOLD_MARGIN  = 4
+export TOP_VT_ROUNDS       = 4
+TOP_VT_THREADS             = 3
+
 eco-top: private TOP_THREADS = 14
 
 .PHONY: eco-top
@@ -259,12 +270,22 @@ eco-top: detail-route-top
 	  $(STAGE) 5_9_fill $(TOP)/5_9_fill.odb $(TOP)/logs/5_9_fill.log \
 	  "$(TOP)/stamps/5_8_drc $(SCRIPTS)/fill.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/fill.tcl
 
+.PHONY: vt-top
+vt-top: eco-top
+	$(call top_extract_stage,5_10_extract,5_9_fill)
+	@$(TOP_ENV) STAGE_KEY="$(call stage_key,$(TOP_VT_SETTINGS))" STAGE_INPUT=$(TOP)/5_9_fill.odb \
+	  STAGE_SPEF=$(TOP)/5_10_extract.spef STAGE_OUTPUT=$(TOP)/5_11_vt.odb \
+	  $(STAGE) 5_11_vt $(TOP)/5_11_vt.odb $(TOP)/logs/5_11_vt.log \
+	  "$(TOP)/stamps/5_10_extract $(SCRIPTS)/top_eco_vt.sh $(SCRIPTS)/top_eco_vt.tcl $(TOP_SHIFT_SDC) $(TOP_TCL) $(TOP_HELPERS) $(LANE_FINAL_LIBS)" -- \
+	  $(SCRIPTS)/top_eco_vt.sh $(TOP)/vt $(OPENROAD_EXE) -no_init -exit -threads $(TOP_VT_THREADS)
+	@grep -E "FLW-04(5[5-8]|60)|^round" $(TOP)/logs/5_11_vt.log
+
 # The SRAM model has no layout: its cells stay empty in the stream.
 .PHONY: final-top
-final-top: eco-top final-lane
-	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_9_fill.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
+final-top: vt-top final-lane
+	@$(TOP_ENV) STAGE_INPUT=$(TOP)/5_11_vt.odb STAGE_OUTPUT=$(TOP)/6_final.odb \
 	  $(STAGE) 6_final $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
-	  "$(TOP)/stamps/5_9_fill $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
+	  "$(TOP)/stamps/5_11_vt $(SCRIPTS)/final.tcl" -- $(TOP_OPENROAD) $(SCRIPTS)/final.tcl
 	@$(TOP_ENV) STAGE_KEY="" GDS_ALLOW_EMPTY="fakeregfile_128x64" $(STAGE) 6_gds $(TOP)/6_final.gds $(TOP)/logs/6_gds.log \
 	  "$(TOP)/stamps/6_final $(LANE)/stamps/6_gds $(SCRIPTS)/stream_gds.sh" -- \
 	  $(SCRIPTS)/stream_gds.sh cpr_top $(TOP)/6_final.def $(TOP)/6_final.gds \
