@@ -107,7 +107,7 @@ not from the clock pin. The chip's tree must therefore treat clk_dsp and
 hclk as macro clock pins with the block's insertion behind them, and clock
 the chip's registers that face the block at that mean arrival. The
 following table gives the insertion from each clock port, from the flat
-timing check on the final databases of ``relayout``. It leaves out the
+timing check on the final databases of ``vt_swap``. It leaves out the
 port's own drive onto its net (4.5 ps on clk_dsp and 35.5 ps on hclk at
 SS).
 
@@ -146,7 +146,7 @@ constraints, section 5), which the header of each delivered constraint file
 of the top repeats. The offsets are against the mean arrival of the top's
 clk_dsp registers. The built columns give each group's earliest and latest
 arrival less that mean and the offset, from the flat timing check on the
-final databases of ``relayout``.
+final databases of ``vt_swap``.
 
 ========================================  ===========  =========  =================  =================
 Sinks                                     Offset (ps)  Tolerance  Built, SS (ps)     Built, FF (ps)
@@ -295,10 +295,10 @@ the figures.
 Figure                                 Limit    Value                   Run
 =====================================  =======  ======================  ========================
 Lane, its own run                      1%       0.42% (VSS)             ``relayout``
-Top's own cells                        2%       VDD 1.135%, VSS 0.772%  ``relayout``
-Top, at the lanes' centre nodes        2%       VDD 2.205%, VSS 2.141%  ``relayout``
+Top's own cells                        2%       VDD 1.135%, VSS 0.772%  ``vt_swap``
+Top, at the lanes' centre nodes        2%       VDD 2.205%, VSS 2.141%  ``vt_swap``
 Lane power on the workload                      32.13 mW                ``relayout``
-Top power on the workload                       408.56 mW               ``relayout``
+Top power on the workload                       408.56 mW               ``vt_swap``
 =====================================  =======  ======================  ========================
 
 Signoff's top run draws each lane's whole current, about 46 mA, from one
@@ -370,15 +370,12 @@ before its detailed route. Its release run is still to come.
 =============
 
 The lane is signed off. The top is not: the following table lists what
-misses its limit in ``relayout``, the build on the RTL with the input at
-grid unit 8, with the top from flow commit 1dadfb9.
+misses its limit in ``vt_swap``, the build on the RTL with the input at
+grid unit 8, with the top from flow commit edd4dbc.
 
 ====================================  ===============  =========================
 Item                                  Limit            Figure
 ====================================  ===============  =========================
-Top setup                             met at SS        -4.9 ps at SS, one
-                                                       endpoint in the NCO's
-                                                       base angle adder
 Insertion in shift, scan_clk port     600 ps           658.9 ps at SS
 to any flop
 SRAM clock pins against their         +/- 20 ps        -27.2 to +23.8 ps at SS
@@ -390,5 +387,6 @@ IR drop at the top                    2%               2.205% at the lane
                                                        the top's cells
 ====================================  ===============  =========================
 
-The top meets hold in both modes at both corners, in sign-off and in the
-flat timing check, and its routing, slew and capacitance are clean.
+The top meets setup and hold in both modes at both corners, in sign-off
+and in the flat timing check, and its routing, slew and capacitance are
+clean.

@@ -139,9 +139,12 @@ Run                       Stage             WNS (ps)  TNS (ps)  Hold      Overfl
                           hold
 ``relayout``              first ECO round,  -3.9      -7.7      +16.3     0         1      5,313.1
                           final
-``relayout``              second ECO        -4.9      -4.9      +16.8     0         0      5,316.3 
+``relayout``              second ECO        -4.9      -4.9      +16.8     0         0      5,316.3
                           round, spacing
                           stage, final
+``vt_swap``               register Vt       0.0       0.0       +16.8     0         0      5,316.3
+                          swaps, final,
+                          signoff
 ========================  ================  ========  ========  ========  ========  =====  ==========
 
 The synthesized lane has 38,057 cells (26,000 estimated) in
@@ -235,6 +238,11 @@ with a second ECO round and a stage that routes a spacing violation
 against a lane again: the top has no routing violation and no slew miss,
 and misses setup by 4.9 ps at SS on one NCO adder endpoint; its picture
 is ``cpr_top_relayout_routed.png``.
+
+``vt_swap`` takes the top of ``relayout`` from 5_9_fill through a stage
+that swaps seven launch and capture flip-flops of the NCO's paths to SLVT,
+which moves no wire: setup at SS goes from -4.9 to +10.1 ps with hold
+unchanged, and signoff leaves only the IR row of the tool open (28 passed).
 
 ``top_cts_trunk`` traces the 15 delay buffers on the top's clock trunk to
 the tree builder's macro tree for the clones and its balancing to the latest

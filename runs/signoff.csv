@@ -23,8 +23,8 @@ cpr_top,exceptions,7
 cpr_top,hold_slack_ns,0.005259
 cpr_top,max_delays_ns,0.88889
 cpr_top,period_ns,0.88889
-cpr_top,power_mw,408.556
-cpr_top,setup_slack_ns,-0.004865
+cpr_top,power_mw,408.558
+cpr_top,setup_slack_ns,0.010134
 cpr_top,synth_cells,28521
 cpr_top,timed_endpoints,39448
 cpr_top,wire_length_um,794129
