@@ -363,8 +363,9 @@ and hold slack and every port's slack in each mode at SS and FF, within
 and a copy with one input delay changed, and must reject it. An input that
 drives no pin (the 14 address, size, transfer type and write data bits that
 the register port does not decode) starts no path, and only its presence
-is compared. So far the target has run on the final lane and on a top
-before its detailed route. Its release run is still to come.
+is compared. On the final databases of ``vt_swap`` both checks passed,
+both bad inputs were rejected, and the two constraint sets timed within
+0.1 ps of each other at every port.
 
 11 Open items
 =============

@@ -113,8 +113,26 @@ twelve BUFx2 in RVT, the slowest flavour the flow uses, so the hclk group's
 early arrival in shift at FF cannot be taken up by swaps either. Neither
 change was made.
 
+Hand-off views
+==============
+
+``make views`` on the final databases of both levels passed (about
+20 minutes at four threads, beside the CI run). The lane's netlist,
+abstract and three Liberty models agree on 755 signal pins, and a model
+with ``rec_valid`` renamed is rejected. Both levels time the same under the
+standalone and the committed constraints in each mode at SS and FF, with
+no port more than 0.1 ps apart, and a copy with one input delay 1 ps later
+is rejected::
+
+    cpr_top   func   slow  setup +10.134 / +10.134 ps, hold +14.408 / +14.408 ps (committed / standalone), 1253 ports, 0 over 0.1 ps
+    cpr_top   func   fast  setup +156.693 / +156.693 ps, hold +5.259 / +5.259 ps (committed / standalone), 1253 ports, 0 over 0.1 ps
+    cpr_top   shift  slow  setup +3496.957 / +3496.958 ps, hold +6.187 / +6.188 ps (committed / standalone), 1253 ports, 0 over 0.1 ps
+    cpr_lane  func   fast  setup +97.036 / +97.036 ps, hold +10.136 / +10.136 ps (committed / standalone), 757 ports, 0 over 0.1 ps
+
 Not run
 =======
 
-``make views`` was not run on these databases. The stage was not run from
-a clean build: its input is the ``relayout`` database.
+The stage was not run from a clean build: its input is the ``relayout``
+database, and the build's ``5_5_eco.odb`` is no longer the first ECO
+round's, so a ``make final-top`` there would run the top's ECO stages
+again.
